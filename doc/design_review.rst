@@ -1,0 +1,189 @@
+Valladolid-DMC design review
+============================
+
+The plan was reviewed twice against the requirements before the RTL was
+written. The reviewers worked concrete cases through the plan and reported
+only faults that they could show. The table keeps each failing case, the
+change it caused and the test or run that covers it. Bench runs are named
+``bench:RUN`` for the top-level bench and ``slice-bench:RUN`` for the slice
+bench (``tb/README.rst`` lists them).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Twiddles produced in slot order meet a staggered schedule (slot ``j``
+       fires transmitter ``3*(j % 8) + j / 8``) with beats in transmitter
+       order, so 88 of the 96 beats of a cell are rotated by the wrong
+       twiddle.
+     - ``twiddle_gen`` gives ``twiddle(tx)`` for tx 0 to 23 in beat order,
+       each from ``slot_phase(tx)``.
+     - ``bench:workload`` and ``slice-bench:workload`` on the staggered
+       schedule, every sample checked against the model.
+   * - R2
+     - high
+     - Gated units that are idle during reset keep their gate closed, so the
+       synchronous reset never reaches them and a stale valid leaves the
+       slice when the gate first opens.
+     - ``dmc_clock_gate`` opens while reset is asserted, and the minimum
+       reset length covers the deepest gated pipeline.
+     - Four-state reset simulation (first full pass, not run yet);
+       ``slice-bench:reset_midcell``.
+   * - R3
+     - high
+     - Bank 1 turned on its side gets vias to the slice's straps only by
+       chance, and its 84 um pin row does not fit the centre column.
+     - All three banks stand upright: bank 0 mirrored at the west edge,
+       bank 1 facing it, bank 2 at the east edge, ``clk`` below bank 0.
+     - ``flow/check_floorplan.py`` (macro orientation and pin-edge
+       clearance) in CI; sign-off grid and macros checks.
+   * - R4
+     - high
+     - A toggle handshake with a reset on each side repeats or invents a
+       configuration write when only one side is reset.
+     - Four-phase request and acknowledge with held data; each reset
+       synchronized into the other domain; either reset returns both ends
+       to idle without a transfer.
+     - ``bench:reset_cdc_sweep``: each reset alone at minimum length in
+       every cycle of a transfer, then readback and a checked run.
+   * - R5
+     - high
+     - A core reset with 32 reads outstanding: returns arriving after the
+       reset are taken as beats of the next cell.
+     - Return latency at most 24 cycles; the minimum ``rst_n`` length
+       covers it, the synchronizer and the capture pipeline;
+       ``cm_rsp_valid`` is ignored in reset.
+     - ``bench:core_reset`` with the full window outstanding and 24 cycles
+       of return latency, next run checked.
+   * - R6
+     - high
+     - Per-chip offsets held only in the slices are lost by a core reset
+       alone and can't be read back.
+     - ``apb_regs`` holds a readable copy of all 256 configuration words,
+       reserved ones included, and the replay sends all of them.
+     - ``bench:reserved_replay``: reserved words written, core reset alone,
+       readback and a checked run.
+   * - R7
+     - medium
+     - After a core reset, a run can start while the replay is still
+       running, so the first cells use reset configuration.
+     - ``req_seq`` waits for the replay; CFG writes and START wait behind
+       it; STATUS.REPLAY shows it.
+     - ``bench:reserved_replay``: START during and right after a core
+       reset, first cell checked.
+   * - R8
+     - medium
+     - Pairs oriented by arrival order get separations of both signs, and
+       the winner's sum cancels, so the refined velocity is wrong.
+     - Pair products are later-fired times conjugate of earlier-fired; the
+       residual is scaled by the mean separation.
+     - ``bench:workload`` on the staggered case, whose pairs fire in both
+       orders, records checked against the model.
+   * - R9
+     - medium
+     - The slice's IR analysis fed along its whole M5 straps hides the
+       drop along a strap between the top's landings.
+     - The top lands on the slice's straps every 20 um or closer, and the
+       slice's analysis is fed only there.
+     - Slice and top sign-off ``ir`` with those sources, and the sum of
+       the two levels (first full pass).
+   * - R10
+     - medium
+     - A flow that sets ``test_mode`` times no clock through the gates, so
+       shift paths through gated registers get no hold repair.
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free;
+       only the sign-off mode files set them.
+     - Sign-off ``slack`` in mode ``shift`` at the fast corner, both levels
+       (first full pass).
+   * - R11
+     - medium
+     - The slice ceiling of 52,000 cells fills 76% of an outline sized for
+       26,000 at 52%.
+     - None: the ceiling bounds gross growth only. The outline comes from
+       the first synthesis and is frozen at RTL freeze.
+     - ``flow/check_floorplan.py`` (utilization and outline) in CI.
+   * - R12
+     - low
+     - A read and a write each need two of the three banks, so a cell can't
+       be read while another is written.
+     - Stated: a read waits while a cell is written, at most 96 cycles.
+     - ``bench:backpressure`` with a long hold of ``afft_ready``, output
+       checked and recovery measured.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - Credits that cover only the bank slots let records pile up behind a
+       low ``vel_ready`` until they are overwritten, and a newer cell's
+       winner replaces the one still needed to rotate an older cell under
+       a low ``afft_ready``.
+     - A slot keeps its own tag, winner and record; twiddles come from the
+       slot being read; a credit returns only when both the samples and the
+       record of the slot have left.
+     - ``slice-bench:rec_hold``, ``slice-bench:out_hold`` and
+       ``bench:backpressure``.
+   * - S2
+     - high
+     - A per-chip offset of a fraction of a slot does not fit integer slot
+       numbers, and a residual scaled by a fixed separation is wrong once
+       the offsets move the firing times.
+     - Slot times are Q5.10 from the first RTL, carried through all phase
+       arithmetic, and the mean separation is computed from
+       ``slot_phase``.
+     - ``bench:fracslot`` and ``slice-bench:fracslot`` (fractional slot
+       times, records checked).
+   * - S3
+     - high
+     - A configuration write during a run can leave a pair that never
+       completes, or a cell scored with one schedule and rotated with
+       another.
+     - CFG writes and START while BUSY end with ``apb_pslverr`` and change
+       nothing; BUSY is set with the START write in ``pclk``.
+     - ``bench:cfg_midrun``.
+   * - S4
+     - medium
+     - The cube-memory output budget leaves 277 ps for clock insertion,
+       clock-to-output and the output buffer, which ideal clocks hide.
+     - Port delays count from the mean clock arrival at the port registers
+       (``at_mean_arrival``). The ``cm_*`` port registers get a short, early
+       clock branch at the clock tree step, with its latency budgeted.
+     - Sign-off ``slack`` and ``clocks`` on the routed top (first full
+       pass); not built yet.
+   * - S5
+     - medium
+     - With a rectangle of 9 cells, a gather that continues its rotation
+       waits for a slice that has no cell, and units that restart at slice
+       0 send two adjacent cells to one slice.
+     - ``req_seq`` and both gathers continue the rotation across runs and
+       restart it only at a core reset; the slice input rule (seven other
+       cells between two cells of a slice) is stated.
+     - ``bench:fracslot`` (a 9-cell run followed directly by a second run).
+   * - S6
+     - medium
+     - ``presetn`` alone clears the held copy while the slices keep the old
+       tables, so readback and behaviour differ.
+     - After ``presetn`` the run stops starting cells, the cells in flight
+       drain, and the cleared copy is replayed before a run can start.
+     - ``bench:apb_reset``: after ``presetn`` a run on the cleared
+       configuration is checked against the model.
