@@ -110,7 +110,7 @@ Write to CFG or START while REPLAY          waits (``apb_pready`` low) until the
 Write to CFG while CORE_RESET               held copy updated; the slices get
                                             it with the replay after the reset
 START while CORE_RESET                      ``apb_pslverr``, no run
-CFG write with a pair entry above 767       ``apb_pslverr``, register unchanged
+PAIR word with bits 9:0 above 767          ``apb_pslverr``, register unchanged
 Read of CFG at any time                     the held copy, at once
 Two CFG writes in a row                     the second waits until the first
                                             has reached the slices
