@@ -88,10 +88,12 @@ Address    Name        Access  Fields
 0x400-7FC  CFG[a]      RW      15:0 slice configuration word ``a = paddr[9:2]``
 ========== =========== ======= ================================================
 
-All registers reset to 0 on ``presetn``. BUSY is set by a START write in the
-same cycle and stays set until the last sample and the last record of the run
-have left the top. REPLAY is set while a replay is pending or running.
-CORE_RESET is set while ``rst_n`` holds the core in reset.
+All registers reset to 0 on ``presetn``, except that STATUS.REPLAY reads 1
+while the replay that follows the reset is pending. BUSY is set by a START
+write in the same cycle and stays set until the last sample and the last
+record of the run have left the top. REPLAY is set while a replay is pending
+or running. CORE_RESET is set while ``rst_n`` holds the core in reset. CTRL
+reads 0, and a write to STATUS is ignored; neither gives an error.
 
 A run covers range bins first to last and, within each, Doppler bins first to
 last. A last bin below the first gives no cells, and the run ends at once.
@@ -152,14 +154,18 @@ Reset       Minimum length   Effect
                              dropped at both ends. After the reset the held
                              copy is replayed, and only then can a run start.
 ``presetn`` 4 ``pclk`` and   APB registers and the held copy return to 0.
-            8 ``clk``        The running run stops issuing new cells; cells in
-            cycles           flight are delivered. An unfinished configuration
+            8 ``clk``        The run stops issuing new cells once the cell
+            cycles           being requested is complete; cells in flight are
+                             delivered. An unfinished configuration
                              transfer is dropped at both ends. Once the cells
                              have drained, the cleared copy is replayed, so the
                              slices match the readback.
 =========== ================ ==================================================
 
-No port accepts a transfer while the logic behind it is in reset:
+Both resets are asynchronous at the pins and act through synchronizers, so
+a reset takes effect, and ends, 4 ``clk`` cycles or 3 ``pclk`` cycles after
+the pin changes. The minimum lengths above include that delay. No port
+accepts a transfer while the logic behind it is in reset:
 ``cm_req_valid``, ``afft_valid`` and ``vel_valid`` are 0 and ``cm_rsp_valid``
 is ignored during ``rst_n``, and ``apb_pready`` is 0 during ``presetn``.
 An access in the first cycle after a reset ends is served normally, except
