@@ -74,7 +74,9 @@ APB registers
 -------------
 
 APB accesses take two cycles with ``apb_pready`` high in the access phase,
-unless a row below says that they wait. ``apb_paddr[1:0]`` is ignored.
+unless a row below says that they wait. A CFG write or START also waits until
+its word has been taken into the ``clk`` domain, which takes up to 4 ``pclk``
+cycles. ``apb_paddr[1:0]`` is ignored.
 Unlisted addresses read 0 and end with ``apb_pslverr``.
 
 ========== =========== ======= ================================================
@@ -111,7 +113,9 @@ Write to CFG or START while REPLAY          waits (``apb_pready`` low) until the
                                             replay ends, then as above
 Write to CFG while CORE_RESET               held copy updated; the slices get
                                             it with the replay after the reset
-START while CORE_RESET                      ``apb_pslverr``, no run
+START while CORE_RESET                      ``apb_pslverr``, no run (CORE_RESET
+                                            follows ``rst_n`` by up to 3
+                                            ``pclk`` cycles)
 PAIR word with bits 9:0 above 767          ``apb_pslverr``, register unchanged
 Read of CFG at any time                     the held copy, at once
 Two CFG writes in a row                     the second waits until the first

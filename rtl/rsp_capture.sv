@@ -78,7 +78,7 @@ module rsp_capture (
   assign first = beat == 7'd0;
   assign tag_pop = beat_valid & first;
   assign owner_now = first ? head_slice : owner;
-  assign owner_valid = {7'b0, beat_valid} << owner_now;
+  assign owner_valid = beat_valid ? 8'd1 << owner_now : 8'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
