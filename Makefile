@@ -1,0 +1,34 @@
+# Valladolid-DMC: build, test and sign-off of dmc_slice and dmc_top
+
+SHELL := /bin/bash
+THREADS ?= 8
+
+include flow/flow.mk
+-include flow/dmc_top/top.mk
+
+SIGNOFF_OUT := build/signoff_runs
+
+.PHONY: test model bench-slice bench-top early-slice early-top signoff
+
+# Everything CI runs, in order
+test: model bench-slice bench-top slice-gpl slice-check slice-equiv early-slice early-top
+
+# Reference model and the bench's cases
+model:
+	cd model && python3 test_model.py
+	python3 model/gen_cases.py --check
+	python3 model/gen_cos_table.py build/dmc_cos_table_pkg.sv && cmp build/dmc_cos_table_pkg.sv rtl/dmc_cos_table_pkg.sv
+
+# Benches, coverage and mutants through the sign-off command
+bench-slice:
+	signoff run signoff/dmc_slice.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/dmc_slice.bench
+
+bench-top:
+	signoff run signoff/dmc_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/dmc_top.bench
+
+# Constraints and taps before routing
+early-slice: $(SLICE_RESULTS)/3_place.def
+	signoff run signoff/dmc_slice.toml --early $(SLICE_RESULTS)/3_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/dmc_slice.early
+
+early-top: $(TOP_EARLY_INPUT)
+	signoff run signoff/dmc_top.toml --early $(TOP_EARLY_INPUT) -j $(THREADS) --out $(SIGNOFF_OUT)/dmc_top.early

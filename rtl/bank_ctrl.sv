@@ -1,0 +1,188 @@
+// Three banks, write and read sequencing, slot bookkeeping and credits.
+// A beat is written in the cycle in which in_stage presents it, its two words in two different banks.
+// Reads take the banks only in cycles without a write. A read whose data the stalled rotator can't
+// take is dropped and issued again, so the banks never need their output held.
+module bank_ctrl
+  import dmc_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // Beats to write
+  input  logic                        beat_valid,
+  input  logic                        beat_last,
+  input  logic [BEAT_INDEX_WIDTH-1:0] beat_index,
+  input  logic [BEAT_WIDTH-1:0]       beat_data,
+  output logic [1:0]                  write_slot,
+
+  // Slot events
+  input  logic                        estimate_valid,
+  input  logic [1:0]                  estimate_slot,
+  input  logic                        samples_done,
+  input  logic                        record_done,
+  input  logic [1:0]                  record_slot,
+  output logic [SLOTS-1:0]            slot_waiting,
+  output logic                        in_credit,
+
+  // Reads towards the rotator
+  input  logic                        twiddle_ready,
+  input  logic [1:0]                  twiddle_slot,
+  input  logic                        advance,
+  output logic                        read_valid,
+  output logic [BEAT_INDEX_WIDTH-1:0] read_beat,
+  output logic [1:0]                  read_bank,
+  output logic [WORD_WIDTH-1:0]       bank_data [BANKS]
+);
+
+  logic [SLOTS-1:0]            slot_written;
+  logic [SLOTS-1:0]            slot_estimated;
+  logic [SLOTS-1:0]            slot_read;
+  logic [SLOTS-1:0]            slot_samples_out;
+  logic [SLOTS-1:0]            slot_record_out;
+  logic [SLOTS-1:0]            slot_free;
+  logic [1:0]                  out_slot;
+
+  logic [1:0]                  cursor_slot;
+  logic [BEAT_INDEX_WIDTH-1:0] cursor_beat;
+  logic [1:0]                  issued_slot;
+  logic                        drop;
+  logic                        start_ready;
+  logic                        issue;
+
+  logic [7:0]                  write_word;
+  logic [1:0]                  write_bank0;
+  logic [1:0]                  write_bank1;
+  logic [ROW_WIDTH-1:0]        write_row0;
+  logic [ROW_WIDTH-1:0]        write_row1;
+  logic [7:0]                  read_word;
+  logic [1:0]                  read_bank0;
+  logic [1:0]                  read_bank1;
+  logic [ROW_WIDTH-1:0]        read_row0;
+  logic [ROW_WIDTH-1:0]        read_row1;
+
+  // Word placement
+  assign write_word = {beat_index, 1'b0};
+  assign write_bank0 = word_bank(write_word);
+  assign write_bank1 = word_bank(write_word + 8'd1);
+  assign write_row0 = word_row(write_word);
+  assign write_row1 = word_row(write_word + 8'd1);
+
+  assign read_word = {cursor_beat, 1'b0};
+  assign read_bank0 = word_bank(read_word);
+  assign read_bank1 = word_bank(read_word + 8'd1);
+  assign read_row0 = word_row(read_word);
+  assign read_row1 = word_row(read_word + 8'd1);
+
+  // Read issue
+  assign drop = read_valid & ~advance;
+  assign slot_waiting = slot_estimated & ~slot_read;
+  assign start_ready = slot_bit(slot_written & slot_waiting, cursor_slot) & twiddle_ready
+                     & (twiddle_slot == cursor_slot);
+  assign issue = advance & ~beat_valid & ((cursor_beat != '0) | start_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cursor_slot <= '0;
+      cursor_beat <= '0;
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= issue;
+      if (drop) begin
+        cursor_slot <= issued_slot;
+        cursor_beat <= read_beat;
+      end else if (issue) begin
+        if (cursor_beat == BEAT_INDEX_WIDTH'(BEATS - 1)) begin
+          cursor_slot <= next_slot(cursor_slot);
+          cursor_beat <= '0;
+        end else begin
+          cursor_beat <= cursor_beat + 1'b1;
+        end
+      end
+    end
+    if (issue) begin
+      issued_slot <= cursor_slot;
+      read_beat <= cursor_beat;
+      read_bank <= read_bank0;
+    end
+  end
+
+  // Banks
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic                          write_hit;
+    logic                          read_hit;
+    logic                          enable;
+    logic [BANK_ADDRESS_WIDTH-1:0] address;
+    logic [WORD_WIDTH-1:0]         write_data;
+
+    assign write_hit = beat_valid & ((write_bank0 == 2'(bank)) | (write_bank1 == 2'(bank)));
+    assign read_hit = issue & ((read_bank0 == 2'(bank)) | (read_bank1 == 2'(bank)));
+    assign enable = write_hit | read_hit;
+
+    always_comb begin
+      if (beat_valid) begin
+        address = {write_slot, (write_bank0 == 2'(bank)) ? write_row0 : write_row1};
+      end else begin
+        address = {cursor_slot, (read_bank0 == 2'(bank)) ? read_row0 : read_row1};
+      end
+    end
+
+    assign write_data = (write_bank0 == 2'(bank)) ? beat_data[WORD_WIDTH-1:0] : beat_data[BEAT_WIDTH-1:WORD_WIDTH];
+
+    dmc_bank_ram u_ram (
+      .clk(clk),
+      .enable(enable),
+      .write(write_hit),
+      .address(address),
+      .write_data(write_data),
+      .read_data(bank_data[bank])
+    );
+  end
+
+  // Slot bookkeeping
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    assign slot_free[slot] = slot_samples_out[slot] & slot_record_out[slot];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || slot_free[slot]) begin
+        slot_written[slot] <= 1'b0;
+        slot_estimated[slot] <= 1'b0;
+        slot_read[slot] <= 1'b0;
+        slot_samples_out[slot] <= 1'b0;
+        slot_record_out[slot] <= 1'b0;
+      end else begin
+        if (beat_valid && beat_last && write_slot == 2'(slot)) begin
+          slot_written[slot] <= 1'b1;
+        end
+        if (estimate_valid && estimate_slot == 2'(slot)) begin
+          slot_estimated[slot] <= 1'b1;
+        end
+        if (issue && cursor_beat == BEAT_INDEX_WIDTH'(BEATS - 1) && cursor_slot == 2'(slot)) begin
+          slot_read[slot] <= 1'b1;
+        end
+        if (samples_done && out_slot == 2'(slot)) begin
+          slot_samples_out[slot] <= 1'b1;
+        end
+        if (record_done && record_slot == 2'(slot)) begin
+          slot_record_out[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_slot <= '0;
+      out_slot <= '0;
+      in_credit <= 1'b0;
+    end else begin
+      if (beat_valid && beat_last) begin
+        write_slot <= next_slot(write_slot);
+      end
+      if (samples_done) begin
+        out_slot <= next_slot(out_slot);
+      end
+      in_credit <= |slot_free;
+    end
+  end
+
+endmodule

@@ -1,0 +1,129 @@
+// Slice configuration: slot schedule, pair table and hypothesis parameters
+module cfg_regs
+  import dmc_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       test_mode,
+  input  logic                       cfg_valid,
+  input  logic [CFG_ADDRESS_WIDTH-1:0] cfg_addr,
+  input  logic [CFG_DATA_WIDTH-1:0]  cfg_data,
+  output logic [FIRE_TIME_WIDTH-1:0] slot_time [TRANSMITTERS],
+  output logic [ELEMENT_WIDTH-1:0]   pair_a [PAIRS],
+  output logic [ELEMENT_WIDTH-1:0]   pair_b [PAIRS],
+  output logic [PHASE_WIDTH-1:0]     hyp_base,
+  output logic [PHASE_WIDTH-1:0]     hyp_step,
+  output logic [PHASE_WIDTH-1:0]     dop_scale,
+  output logic                       written
+);
+
+  logic                         write_valid;
+  logic [CFG_ADDRESS_WIDTH-1:0] write_addr;
+  logic [CFG_DATA_WIDTH-1:0]    write_data;
+
+  // Pin registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= cfg_valid;
+    end
+    write_addr <= cfg_addr;
+    write_data <= cfg_data;
+  end
+
+  // Configuration words, each behind its own clock gate. They need no reset, because the top
+  // writes the whole space again after every reset.
+  for (genvar tx = 0; tx < TRANSMITTERS; tx++) begin : g_slot
+    logic word_clk;
+
+    dmc_clock_gate u_gate (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(write_valid && write_addr == CFG_SLOT + 8'(tx)),
+      .test_mode(test_mode),
+      .gated_clk(word_clk)
+    );
+
+    logic [FIRE_TIME_WIDTH-1:0] word;
+
+    always_ff @(posedge word_clk) begin
+      word <= write_data[FIRE_TIME_WIDTH-1:0];
+    end
+
+    assign slot_time[tx] = word;
+  end
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    logic a_clk;
+    logic b_clk;
+
+    dmc_clock_gate u_gate_a (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(write_valid && write_addr == CFG_PAIR + 8'(2 * p)),
+      .test_mode(test_mode),
+      .gated_clk(a_clk)
+    );
+
+    dmc_clock_gate u_gate_b (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(write_valid && write_addr == CFG_PAIR + 8'(2 * p + 1)),
+      .test_mode(test_mode),
+      .gated_clk(b_clk)
+    );
+
+    logic [ELEMENT_WIDTH-1:0] element_a;
+    logic [ELEMENT_WIDTH-1:0] element_b;
+
+    always_ff @(posedge a_clk) begin
+      element_a <= write_data[ELEMENT_WIDTH-1:0];
+    end
+
+    always_ff @(posedge b_clk) begin
+      element_b <= write_data[ELEMENT_WIDTH-1:0];
+    end
+
+    assign pair_a[p] = element_a;
+    assign pair_b[p] = element_b;
+  end
+
+  localparam logic [CFG_ADDRESS_WIDTH-1:0] HYP_ADDRESS [3] = '{CFG_HYP_BASE, CFG_HYP_STEP, CFG_DOP_SCALE};
+
+  logic [PHASE_WIDTH-1:0] hyp_word [3];
+
+  for (genvar word = 0; word < 3; word++) begin : g_hyp
+    logic word_clk;
+
+    dmc_clock_gate u_gate (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(write_valid && write_addr == HYP_ADDRESS[word]),
+      .test_mode(test_mode),
+      .gated_clk(word_clk)
+    );
+
+    logic [PHASE_WIDTH-1:0] value;
+
+    always_ff @(posedge word_clk) begin
+      value <= write_data;
+    end
+
+    assign hyp_word[word] = value;
+  end
+
+  assign hyp_base = hyp_word[0];
+  assign hyp_step = hyp_word[1];
+  assign dop_scale = hyp_word[2];
+
+  // Every write restarts the pair walk, reserved addresses included.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written <= 1'b0;
+    end else begin
+      written <= write_valid;
+    end
+  end
+
+endmodule

@@ -1,0 +1,47 @@
+include = "signoff/dmc_slice.limits.toml"
+design = "designs/dmc_slice.json"
+
+[files]
+synth = "build/flow_slice/synth/dmc_slice.v"
+def = "build/flow_slice/dmc_slice_final.def"
+gds = "build/flow_slice/dmc_slice_final.gds"
+
+# Slice port budgets are the project's own: half the period on each side of
+# every data port. The test pins are static in func and run at 100 MHz in
+# shift, so they get a tenth of the core period.
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0868]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.0868]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.434]
+output_ns = [0.0, 0.434]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dmc_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmc_slice/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after the floorplan; the RTL has the ports only"
