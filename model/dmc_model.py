@@ -1,5 +1,7 @@
 """Bit-true reference model of the processing of one cell in dmc_slice."""
 import functools
+import pathlib
+import re
 
 from gen_cos_table import cos_table
 
@@ -22,7 +24,16 @@ DOP_SCALE_ADDR = 0x42
 SLOT_MASK = 0x7FFF
 PAIR_MASK = 0x3FF
 
-DEFAULT_WIDTH = 12
+
+
+def package_width():
+    """TWIDDLE_WIDTH as the slice package sets it."""
+    package = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "dmc_pkg.sv"
+    match = re.search(r"TWIDDLE_WIDTH\s*=\s*(\d+)", package.read_text())
+    return int(match.group(1))
+
+
+DEFAULT_WIDTH = package_width()
 CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]
 
 

@@ -56,11 +56,13 @@ def test_cos_sin_quarter_points():
 
 def test_cos_sin_against_math():
     # The index is rounded to 1/1024 turn, worth up to 6.3 LSB at 2047.
-    for phase in range(0, 65536, 37):
-        c, s = model.cos_sin(phase)
-        angle = 2 * math.pi * phase / 65536
-        assert abs(c - 2047 * math.cos(angle)) < 8
-        assert abs(s - 2047 * math.sin(angle)) < 8
+    for width in (10, 12, 14):
+        one = 2 ** (width - 1) - 1
+        for phase in range(0, 65536, 37):
+            c, s = model.cos_sin(phase, width)
+            angle = 2 * math.pi * phase / 65536
+            assert abs(c - one * math.cos(angle)) < 8 * one / 2047 + 1
+            assert abs(s - one * math.sin(angle)) < 8 * one / 2047 + 1
 
 
 def test_beat_layout():
@@ -125,7 +127,7 @@ def test_rotation_saturates():
 
 def test_identity_rotation():
     channels = [(1000, -1000), (32767, -32768), (-1, 1), (0, 0)] * 192
-    out, record, details = model.process_cell([0] * 256, 0x1234, beats_of(channels))
+    out, record, details = model.process_cell([0] * 256, 0x1234, beats_of(channels), 12)
     got = model.beats_to_channels(out)[:4]
     assert got == [(1000, -1000), (32751, -32752), (-1, 1), (0, 0)]
     assert record == 0x1234 << 48

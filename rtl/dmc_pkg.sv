@@ -3,7 +3,7 @@ package dmc_pkg;
 
   import dmc_cos_table_pkg::COS16;
 
-  localparam int TWIDDLE_WIDTH = 12;
+  localparam int TWIDDLE_WIDTH = 10;
 
   // Cell layout
   localparam int BEATS = 96;
