@@ -1,0 +1,5 @@
+# Taps and end caps; rows are cut around the slices and none is left in the channels between columns
+
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width $::env(ROW_MIN_WIDTH)
