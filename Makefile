@@ -4,7 +4,10 @@ SHELL := /bin/bash
 THREADS ?= 8
 
 include flow/flow.mk
--include flow/dmc_top/top.mk
+include flow/dmc_top/top.mk
+
+# The top is not placed in CI: its early run reads the synthesized netlist.
+TOP_EARLY_INPUT := $(TOP_NETLIST)
 
 SIGNOFF_OUT := build/signoff_runs
 

@@ -42,8 +42,8 @@ Port                  Dir   Width  Meaning
 ``apb_pslverr``       out   1      access refused
 ``scan_en``           in    1      scan shift enable
 ``test_mode``         in    1      test mode: clock gates open, resets held
-``scan_in``           in    72     chain inputs
-``scan_out``          out   72     chain outputs
+``scan_in``           in    73     chain inputs
+``scan_out``          out   73     chain outputs
 ===================== ===== ====== =============================================
 
 Cube-memory port
@@ -209,8 +209,11 @@ Port            Dir   Width  Meaning
 The top sends a cell to a slice only against a credit, as 96 beats with
 ``in_first`` on the first one. Beats of a cell may have gaps between them, and
 ``in_cell`` is read with ``in_first``. Two cells for one slice have at least
-seven other cells, 672 cycles, between their first beats. Configuration writes
-come only while the slice has no cell in flight, and take effect at once.
+seven other cells, 672 cycles, between the last beat of one and the first
+beat of the next. Configuration writes come only while the slice has no cell
+in flight, and apply to every cell whose first beat arrives 32 or more cycles
+after the write. The slice's configuration words are not reset, because the
+top replays the whole configuration after every reset.
 Records leave ``rec_*`` in the order in which the cells arrived.
 
 Scan ports of the top
@@ -218,4 +221,4 @@ Scan ports of the top
 
 ``scan_in[8*i + j]`` and ``scan_out[8*i + j]`` are chain ``j`` of slice ``i``
 for ``i`` = 0 to 7. Bits 64 to 67 are the top's ``clk`` chains and bits 68 to
-71 its ``pclk`` chains. Outside shift mode ``scan_out`` is undefined.
+72 its ``pclk`` chains, so that no chain holds more than 1,000 flip-flops. Outside shift mode ``scan_out`` is undefined.

@@ -1,11 +1,13 @@
 // Three banks, write and read sequencing, slot bookkeeping and credits.
 // A beat is written in the cycle in which in_stage presents it, its two words in two different banks.
 // Reads take the banks only in cycles without a write. A read whose data the stalled rotator can't
-// take is dropped and issued again, so the banks never need their output held.
+// take is issued again in the same cycle, so the banks never need their output held and a stall
+// costs no more cycles than it lasts.
 module bank_ctrl
   import dmc_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        pin_rst_n,
   input  logic                        rst_n,
 
   // Beats to write
@@ -44,9 +46,17 @@ module bank_ctrl
 
   logic [1:0]                  cursor_slot;
   logic [BEAT_INDEX_WIDTH-1:0] cursor_beat;
+  logic [1:0]                  cursor_bank0;
+  logic [ROW_WIDTH-1:0]        cursor_row0;
+  logic [ROW_WIDTH-1:0]        cursor_row1;
+  logic                        cursor_last;
   logic [1:0]                  issued_slot;
+  logic [ROW_WIDTH-1:0]        issued_row0;
+  logic [ROW_WIDTH-1:0]        issued_row1;
   logic                        drop;
   logic                        start_ready;
+  logic                        fresh;
+  logic                        rewind;
   logic                        issue;
 
   logic [7:0]                  write_word;
@@ -54,7 +64,7 @@ module bank_ctrl
   logic [1:0]                  write_bank1;
   logic [ROW_WIDTH-1:0]        write_row0;
   logic [ROW_WIDTH-1:0]        write_row1;
-  logic [7:0]                  read_word;
+  logic [1:0]                  read_slot;
   logic [1:0]                  read_bank0;
   logic [1:0]                  read_bank1;
   logic [ROW_WIDTH-1:0]        read_row0;
@@ -67,42 +77,61 @@ module bank_ctrl
   assign write_row0 = word_row(write_word);
   assign write_row1 = word_row(write_word + 8'd1);
 
-  assign read_word = {cursor_beat, 1'b0};
-  assign read_bank0 = word_bank(read_word);
-  assign read_bank1 = word_bank(read_word + 8'd1);
-  assign read_row0 = word_row(read_word);
-  assign read_row1 = word_row(read_word + 8'd1);
-
-  // Read issue
+  // Read issue. A read whose data the stalled rotator can't take is issued again at once from its
+  // own registers (or, under a write, the cursor goes back to it), and a new beat is read only while
+  // the rotator moves.
   assign drop = read_valid & ~advance;
   assign slot_waiting = slot_estimated & ~slot_read;
   assign start_ready = slot_bit(slot_written & slot_waiting, cursor_slot) & twiddle_ready
                      & (twiddle_slot == cursor_slot);
-  assign issue = advance & ~beat_valid & ((cursor_beat != '0) | start_ready);
+  assign fresh = advance & ~beat_valid & ((cursor_beat != '0) | start_ready);
+  assign rewind = drop & beat_valid;
+  assign issue = fresh | (drop & ~beat_valid);
+  assign cursor_last = cursor_beat == BEAT_INDEX_WIDTH'(BEATS - 1);
+
+  // The cursor keeps the bank and rows of its beat, stepped by two words a beat, so no division
+  // stands in front of the bank addresses.
+  assign read_slot = drop ? issued_slot : cursor_slot;
+  assign read_bank0 = drop ? read_bank : cursor_bank0;
+  assign read_bank1 = next_bank(read_bank0);
+  assign read_row0 = drop ? issued_row0 : cursor_row0;
+  assign read_row1 = drop ? issued_row1 : cursor_row1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cursor_slot <= '0;
       cursor_beat <= '0;
+      cursor_bank0 <= '0;
+      cursor_row0 <= '0;
+      cursor_row1 <= '0;
       read_valid <= 1'b0;
     end else begin
       read_valid <= issue;
-      if (drop) begin
+      if (rewind) begin
         cursor_slot <= issued_slot;
         cursor_beat <= read_beat;
-      end else if (issue) begin
-        if (cursor_beat == BEAT_INDEX_WIDTH'(BEATS - 1)) begin
-          cursor_slot <= next_slot(cursor_slot);
-          cursor_beat <= '0;
-        end else begin
-          cursor_beat <= cursor_beat + 1'b1;
-        end
+        cursor_bank0 <= read_bank;
+        cursor_row0 <= issued_row0;
+        cursor_row1 <= issued_row1;
+      end else if (fresh && cursor_last) begin
+        cursor_slot <= next_slot(cursor_slot);
+        cursor_beat <= '0;
+        cursor_bank0 <= '0;
+        cursor_row0 <= '0;
+        cursor_row1 <= '0;
+      end else if (fresh) begin
+        cursor_beat <= cursor_beat + 1'b1;
+        cursor_bank0 <= next_bank(next_bank(cursor_bank0));
+        cursor_row0 <= cursor_row0 + ROW_WIDTH'(cursor_bank0 != 2'd0);
+        cursor_row1 <= cursor_row1 + ROW_WIDTH'(next_bank(cursor_bank0) != 2'd0);
       end
     end
-    if (issue) begin
+    if (fresh) begin
       issued_slot <= cursor_slot;
       read_beat <= cursor_beat;
-      read_bank <= read_bank0;
+      read_bank <= cursor_bank0;
+      issued_row0 <= cursor_row0;
+      issued_row1 <= cursor_row1;
     end
   end
 
@@ -122,7 +151,7 @@ module bank_ctrl
       if (beat_valid) begin
         address = {write_slot, (write_bank0 == 2'(bank)) ? write_row0 : write_row1};
       end else begin
-        address = {cursor_slot, (read_bank0 == 2'(bank)) ? read_row0 : read_row1};
+        address = {read_slot, (read_bank0 == 2'(bank)) ? read_row0 : read_row1};
       end
     end
 
@@ -156,7 +185,7 @@ module bank_ctrl
         if (estimate_valid && estimate_slot == 2'(slot)) begin
           slot_estimated[slot] <= 1'b1;
         end
-        if (issue && cursor_beat == BEAT_INDEX_WIDTH'(BEATS - 1) && cursor_slot == 2'(slot)) begin
+        if (fresh && cursor_last && cursor_slot == 2'(slot)) begin
           slot_read[slot] <= 1'b1;
         end
         if (samples_done && out_slot == 2'(slot)) begin
@@ -173,7 +202,6 @@ module bank_ctrl
     if (!rst_n) begin
       write_slot <= '0;
       out_slot <= '0;
-      in_credit <= 1'b0;
     end else begin
       if (beat_valid && beat_last) begin
         write_slot <= next_slot(write_slot);
@@ -181,6 +209,14 @@ module bank_ctrl
       if (samples_done) begin
         out_slot <= next_slot(out_slot);
       end
+    end
+  end
+
+  // in_credit takes the pin reset, as out_valid does.
+  always_ff @(posedge clk) begin
+    if (!pin_rst_n) begin
+      in_credit <= 1'b0;
+    end else begin
       in_credit <= |slot_free;
     end
   end

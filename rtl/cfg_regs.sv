@@ -17,29 +17,36 @@ module cfg_regs
   output logic                       written
 );
 
+  logic                         pin_valid;
+  logic [CFG_ADDRESS_WIDTH-1:0] pin_addr;
+  logic [CFG_DATA_WIDTH-1:0]    pin_data;
   logic                         write_valid;
   logic [CFG_ADDRESS_WIDTH-1:0] write_addr;
   logic [CFG_DATA_WIDTH-1:0]    write_data;
 
-  // Pin registers
+  // Pin registers, nothing in front and one reader each
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= cfg_valid;
-    end
-    write_addr <= cfg_addr;
-    write_data <= cfg_data;
+    pin_valid <= cfg_valid;
+    pin_addr <= cfg_addr;
+    pin_data <= cfg_data;
   end
 
-  // Configuration words, each behind its own clock gate. They need no reset, because the top
-  // writes the whole space again after every reset.
+  // Write register
+  always_ff @(posedge clk) begin
+    write_valid <= pin_valid;
+    write_addr <= pin_addr;
+    write_data <= pin_data;
+  end
+
+  // Configuration words, each behind its own clock gate. They have no reset, because the top writes
+  // the whole space again after every reset, so their gates stay shut in reset and a write made
+  // while the slice is in reset still lands in its own word alone.
   for (genvar tx = 0; tx < TRANSMITTERS; tx++) begin : g_slot
     logic word_clk;
 
     dmc_clock_gate u_gate (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(1'b1),
       .enable(write_valid && write_addr == CFG_SLOT + 8'(tx)),
       .test_mode(test_mode),
       .gated_clk(word_clk)
@@ -60,7 +67,7 @@ module cfg_regs
 
     dmc_clock_gate u_gate_a (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(1'b1),
       .enable(write_valid && write_addr == CFG_PAIR + 8'(2 * p)),
       .test_mode(test_mode),
       .gated_clk(a_clk)
@@ -68,7 +75,7 @@ module cfg_regs
 
     dmc_clock_gate u_gate_b (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(1'b1),
       .enable(write_valid && write_addr == CFG_PAIR + 8'(2 * p + 1)),
       .test_mode(test_mode),
       .gated_clk(b_clk)
@@ -98,7 +105,7 @@ module cfg_regs
 
     dmc_clock_gate u_gate (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(1'b1),
       .enable(write_valid && write_addr == HYP_ADDRESS[word]),
       .test_mode(test_mode),
       .gated_clk(word_clk)

@@ -70,28 +70,6 @@ package dmc_pkg;
   localparam table_t COS_NEAR = quarter_table(1'b0);
   localparam table_t COS_FAR = quarter_table(1'b1);
 
-  typedef struct packed {
-    logic signed [TWIDDLE_WIDTH-1:0] cosine;
-    logic signed [TWIDDLE_WIDTH-1:0] sine;
-  } twiddle_t;
-
-  // Cosine and sine of table index k = ((t + 32) >> 6) mod 1024: in odd quadrants the two table
-  // reads swap, and the cosine is negated in quadrants 1 and 2, the sine in 2 and 3.
-  function automatic twiddle_t twiddle_of(input logic [TABLE_INDEX_WIDTH-1:0] index);
-    twiddle_t result;
-    logic [TWIDDLE_WIDTH-1:0] near;
-    logic [TWIDDLE_WIDTH-1:0] far;
-    logic [TWIDDLE_WIDTH-1:0] first;
-    logic [TWIDDLE_WIDTH-1:0] second;
-    near = COS_NEAR[index[7:0]];
-    far = COS_FAR[index[7:0]];
-    first = index[8] ? far : near;
-    second = index[8] ? near : far;
-    result.cosine = (index[8] ^ index[9]) ? -first : first;
-    result.sine = index[9] ? -second : second;
-    return result;
-  endfunction
-
   // Bank and row of a 128-bit word of a cell
   function automatic logic [1:0] word_bank(input logic [7:0] word);
     return 2'(word % 8'd3);
@@ -99,6 +77,10 @@ package dmc_pkg;
 
   function automatic logic [ROW_WIDTH-1:0] word_row(input logic [7:0] word);
     return ROW_WIDTH'(word / 8'd3);
+  endfunction
+
+  function automatic logic [1:0] next_bank(input logic [1:0] bank);
+    return (bank == 2'd2) ? 2'd0 : bank + 2'd1;
   endfunction
 
   function automatic logic [1:0] next_slot(input logic [1:0] slot);

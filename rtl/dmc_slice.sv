@@ -99,9 +99,39 @@ module dmc_slice
   // Scan chains are stitched in layout.
   assign scan_out = '0;
 
+  // Reset, registered at the pin and then copied once for each unit. The slice acts two cycles
+  // behind rst_n, and the input and configuration ports keep the same two cycles.
+  logic pin_rst_n;
+  logic cfg_rst_n;
+  logic in_rst_n;
+  logic bank_rst_n;
+  logic tap_rst_n;
+  logic scorer_rst_n;
+  logic select_rst_n;
+  logic residual_rst_n;
+  logic record_rst_n;
+  logic twiddle_rst_n;
+  logic rotator_rst_n;
+  logic out_rst_n;
+
+  always_ff @(posedge clk) begin
+    pin_rst_n <= rst_n;
+    cfg_rst_n <= pin_rst_n;
+    in_rst_n <= pin_rst_n;
+    bank_rst_n <= pin_rst_n;
+    tap_rst_n <= pin_rst_n;
+    scorer_rst_n <= pin_rst_n;
+    select_rst_n <= pin_rst_n;
+    residual_rst_n <= pin_rst_n;
+    record_rst_n <= pin_rst_n;
+    twiddle_rst_n <= pin_rst_n;
+    rotator_rst_n <= pin_rst_n;
+    out_rst_n <= pin_rst_n;
+  end
+
   cfg_regs u_cfg_regs (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(cfg_rst_n),
     .test_mode(test_mode),
     .cfg_valid(cfg_valid),
     .cfg_addr(cfg_addr),
@@ -117,7 +147,8 @@ module dmc_slice
 
   in_stage u_in_stage (
     .clk(clk),
-    .rst_n(rst_n),
+    .pin_rst_n(pin_rst_n),
+    .rst_n(in_rst_n),
     .in_valid(in_valid),
     .in_first(in_first),
     .in_cell(in_cell),
@@ -132,7 +163,8 @@ module dmc_slice
 
   bank_ctrl u_bank_ctrl (
     .clk(clk),
-    .rst_n(rst_n),
+    .pin_rst_n(pin_rst_n),
+    .rst_n(bank_rst_n),
     .beat_valid(beat_valid),
     .beat_last(beat_last),
     .beat_index(beat_index),
@@ -158,7 +190,7 @@ module dmc_slice
     .COPIES(HYPOTHESES)
   ) u_pair_tap (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(tap_rst_n),
     .test_mode(test_mode),
     .beat_valid(beat_valid),
     .beat_first(beat_first),
@@ -181,7 +213,7 @@ module dmc_slice
 
   hyp_scorer u_hyp_scorer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(scorer_rst_n),
     .test_mode(test_mode),
     .beat_valid(beat_valid),
     .beat_first(beat_first),
@@ -206,7 +238,7 @@ module dmc_slice
 
   hyp_select u_hyp_select (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(select_rst_n),
     .sums_valid(real_done),
     .sums_slot(done_slot),
     .score(score),
@@ -220,7 +252,7 @@ module dmc_slice
 
   residual_est u_residual_est (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(residual_rst_n),
     .select_valid(select_valid),
     .select_slot(select_slot),
     .winner(winner),
@@ -236,7 +268,8 @@ module dmc_slice
 
   rec_stage u_rec_stage (
     .clk(clk),
-    .rst_n(rst_n),
+    .pin_rst_n(pin_rst_n),
+    .rst_n(record_rst_n),
     .cell_start(beat_valid & beat_first),
     .write_slot(write_slot),
     .cell_tag(cell_tag),
@@ -257,7 +290,7 @@ module dmc_slice
 
   twiddle_gen u_twiddle_gen (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(twiddle_rst_n),
     .test_mode(test_mode),
     .slot_time(slot_time),
     .pair_a(pair_a),
@@ -277,7 +310,7 @@ module dmc_slice
 
   rotator u_rotator (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rotator_rst_n),
     .test_mode(test_mode),
     .read_valid(read_valid),
     .read_beat(read_beat),
@@ -294,7 +327,8 @@ module dmc_slice
 
   out_stage u_out_stage (
     .clk(clk),
-    .rst_n(rst_n),
+    .pin_rst_n(pin_rst_n),
+    .rst_n(out_rst_n),
     .rotate_valid(rotate_valid),
     .rotate_last(rotate_last),
     .rotate_data(rotate_data),

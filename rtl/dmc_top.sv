@@ -30,9 +30,9 @@ module dmc_top (
   input  logic         scan_en,
   input  logic         test_mode,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [71:0]  scan_in,
+  input  logic [72:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [71:0]  scan_out
+  output logic [72:0]  scan_out
 );
 
   // Resets
@@ -419,8 +419,9 @@ module dmc_top (
     .scan_out(scan_out[63:56])
   );
 
-  // The top's own chains (bits 64 to 71) are stitched in layout.
-  assign scan_out[71:64] = '0;
+  // The top's own chains are stitched in layout: four clk chains on bits 64 to 67 and five pclk
+  // chains on bits 68 to 72.
+  assign scan_out[72:64] = '0;
 
   // Gathers
   out_gather u_out_gather (

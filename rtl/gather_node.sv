@@ -3,9 +3,12 @@
 // order. Its turn steps through the slices of columns FIRST_COLUMN to 3 only,
 // because cells from columns further down the chain never pass it, and it
 // advances on every last beat taken. A skid buffer keeps every ready a register.
+// A cell whose first beat is not there when its turn comes is taken START_HOLD cycles after that
+// beat appears, which lets a node hide the longer paths of the cells behind it.
 module gather_node #(
   parameter int WIDTH = 256,
-  parameter int FIRST_COLUMN = 0
+  parameter int FIRST_COLUMN = 0,
+  parameter int START_HOLD = 0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -43,6 +46,8 @@ module gather_node #(
   logic             in_ready;
   logic             in_last;
   logic [WIDTH-1:0] in_data;
+  logic             offer_valid;
+  logic             offer_ready;
 
   always_comb begin
     in_valid = take_up & up_valid;
@@ -55,19 +60,49 @@ module gather_node #(
     end
   end
 
-  assign local_ready = take_local & {4{in_ready}};
-  assign up_ready = take_up & in_ready;
+  assign local_ready = take_local & {4{offer_ready}};
+  assign up_ready = take_up & offer_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn <= {1'b0, FIRST};
       take_local <= 4'b0001;
       take_up <= 1'b0;
-    end else if (in_valid && in_ready && in_last) begin
+    end else if (offer_valid && offer_ready && in_last) begin
       turn <= turn_next;
       take_local <= next_local;
       take_up <= next_is_up;
     end
+  end
+
+  // Start hold
+  if (START_HOLD > 0) begin : g_hold
+    localparam int HOLD_WIDTH = $clog2(START_HOLD + 1);
+
+    logic                  cell_open;
+    logic [HOLD_WIDTH-1:0] hold_count;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        cell_open <= 1'b0;
+        hold_count <= '0;
+      end else begin
+        if (offer_valid && offer_ready) begin
+          cell_open <= ~in_last;
+        end
+        if (!cell_open && !in_valid) begin
+          hold_count <= HOLD_WIDTH'(START_HOLD);
+        end else if (hold_count != '0) begin
+          hold_count <= hold_count - 1'b1;
+        end
+      end
+    end
+
+    assign offer_valid = in_valid & (hold_count == '0);
+    assign offer_ready = in_ready & (hold_count == '0);
+  end else begin : g_no_hold
+    assign offer_valid = in_valid;
+    assign offer_ready = in_ready;
   end
 
   skid_buffer #(
@@ -75,7 +110,7 @@ module gather_node #(
   ) u_skid (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(in_valid),
+    .in_valid(offer_valid),
     .in_ready(in_ready),
     .in_data({in_last, in_data}),
     .out_valid(out_valid),

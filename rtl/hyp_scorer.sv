@@ -2,7 +2,8 @@
 // Each lane turns its phase per slot and the pair's separation into theta and its twiddle while the
 // pair multiplier runs, then rotates the product back and adds it to the lane's sum.
 // On the second pass of a cell the product comes in as (pi, -pr), which makes the same lanes form
-// the imaginary sums.
+// the imaginary sums. The phases per slot are loaded in two steps after the first beat, which is
+// still ahead of the earliest pair.
 module hyp_scorer
   import dmc_pkg::*;
 (
@@ -36,53 +37,62 @@ module hyp_scorer
   output logic [1:0]                        done_slot
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 6;
+  localparam int SOURCE_STAGE = 3;
+  localparam int DOPPLER_SPLIT = 3;
 
   logic                            gated_clk;
   logic                            cell_start;
+  logic                            offset_load;
   logic                            rate_load;
+  logic [PHASE_WIDTH-1:0]          doppler_low_phase;
+  logic [PHASE_WIDTH-1:0]          doppler_high_phase;
   logic [PHASE_WIDTH-1:0]          doppler_phase;
   logic [DEPTH:1]                  stage_valid;
   logic [DEPTH:1]                  stage_first;
   logic [DEPTH:1]                  stage_last;
   logic [DEPTH:1]                  stage_imag;
   logic [1:0]                      stage_slot [DEPTH:1];
-  logic signed [PRODUCT_WIDTH-1:0] lane_real;
-  logic signed [PRODUCT_WIDTH-1:0] lane_imag;
+  logic signed [PRODUCT_WIDTH-1:0] source_real;
+  logic signed [PRODUCT_WIDTH-1:0] source_imag;
 
   assign cell_start = beat_valid & beat_first;
 
   dmc_clock_gate u_gate (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(cell_start | rate_load | pick_valid | (|stage_valid)),
+    .enable(cell_start | offset_load | rate_load | pick_valid | (|stage_valid)),
     .test_mode(test_mode),
     .gated_clk(gated_clk)
   );
 
-  // Hypothesis phases of the cell
+  // Hypothesis phases of the cell: the offsets first, then the Doppler phase is added.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      offset_load <= 1'b0;
       rate_load <= 1'b0;
     end else begin
-      rate_load <= cell_start;
+      offset_load <= cell_start;
+      rate_load <= offset_load;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (cell_start) begin
-      doppler_phase <= doppler * dop_scale;
+      doppler_low_phase <= PHASE_WIDTH'(doppler[DOPPLER_SPLIT-1:0] * dop_scale);
+      doppler_high_phase <= PHASE_WIDTH'(doppler[DOPPLER_WIDTH-1:DOPPLER_SPLIT] * dop_scale);
+    end
+    if (offset_load) begin
+      doppler_phase <= doppler_low_phase + (doppler_high_phase << DOPPLER_SPLIT);
     end
   end
 
   for (genvar h = 0; h < HYPOTHESES; h++) begin : g_rate
-    logic [PHASE_WIDTH-1:0] offset;
-
-    assign offset = hyp_base + PHASE_WIDTH'(h) * hyp_step;
-
     always_ff @(posedge gated_clk) begin
-      if (rate_load) begin
-        rate[h] <= offset + doppler_phase;
+      if (offset_load) begin
+        rate[h] <= hyp_base + PHASE_WIDTH'(h) * hyp_step;
+      end else if (rate_load) begin
+        rate[h] <= rate[h] + doppler_phase;
       end
     end
   end
@@ -108,9 +118,9 @@ module hyp_scorer
     done_slot <= stage_slot[DEPTH];
   end
 
-  // Product as the lanes take it
-  assign lane_real = stage_imag[2] ? product_imag : product_real;
-  assign lane_imag = stage_imag[2] ? -product_real : product_imag;
+  // Product as the lanes take it; the imaginary pass swaps the halves and flips the second one.
+  assign source_real = stage_imag[SOURCE_STAGE] ? product_imag : product_real;
+  assign source_imag = stage_imag[SOURCE_STAGE] ? product_real : product_imag;
 
   // Lanes
   for (genvar h = 0; h < HYPOTHESES; h++) begin : g_lane
@@ -118,8 +128,9 @@ module hyp_scorer
       .clk(gated_clk),
       .rate(rate[h]),
       .separation(pick_separation[h]),
-      .product_real(lane_real),
-      .product_imag(lane_imag),
+      .source_real(source_real),
+      .source_imag(source_imag),
+      .imag_flip(stage_imag[SOURCE_STAGE]),
       .accumulate(stage_valid[DEPTH]),
       .restart(stage_first[DEPTH]),
       .score(score[h])

@@ -1,8 +1,9 @@
-// Input pin registers and beat count; the cell tag is read with the first beat
+// Input pin registers, beat register and beat count; the cell tag is read with the first beat
 module in_stage
   import dmc_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        pin_rst_n,
   input  logic                        rst_n,
   input  logic                        in_valid,
   input  logic                        in_first,
@@ -16,18 +17,29 @@ module in_stage
   output logic [TAG_WIDTH-1:0]        cell_tag
 );
 
+  logic                        pin_valid;
+  logic                        pin_first;
+  logic [TAG_WIDTH-1:0]        pin_cell;
+  logic [BEAT_WIDTH-1:0]       pin_data;
   logic [BEAT_INDEX_WIDTH-1:0] beat_count;
 
-  // Pin registers
+  // Pin registers, nothing in front and one reader each
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_valid <= 1'b0;
-    end else begin
-      beat_valid <= in_valid;
+    pin_valid <= in_valid;
+    pin_first <= in_first;
+    pin_cell <= in_cell;
+    pin_data <= in_data;
+  end
+
+  // Beat register. The pin reset is one register behind rst_n, as pin_valid is behind in_valid, so a
+  // beat is taken exactly when rst_n was high in its cycle.
+  always_ff @(posedge clk) begin
+    beat_valid <= pin_valid & pin_rst_n;
+    beat_first <= pin_first;
+    beat_data <= pin_data;
+    if (pin_valid && pin_first) begin
+      cell_tag <= pin_cell;
     end
-    beat_first <= in_first;
-    cell_tag <= in_cell;
-    beat_data <= in_data;
   end
 
   // Beat count

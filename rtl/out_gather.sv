@@ -39,9 +39,12 @@ module out_gather (
     .out_data(east_data)
   );
 
+  // The south row gets its beats one register later than the north row, and columns 2 and 3 pass
+  // the east node's stage as well, so a cell can reach this node up to two cycles behind its place.
   gather_node #(
     .WIDTH(256),
-    .FIRST_COLUMN(0)
+    .FIRST_COLUMN(0),
+    .START_HOLD(2)
   ) u_west (
     .clk(clk),
     .rst_n(rst_n),

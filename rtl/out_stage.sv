@@ -3,6 +3,7 @@ module out_stage
   import dmc_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  pin_rst_n,
   input  logic                  rst_n,
   input  logic                  rotate_valid,
   input  logic                  rotate_last,
@@ -25,16 +26,24 @@ module out_stage
   assign push = rotate_valid & ~skid_valid;
   assign out_free = out_ready | ~out_valid;
 
+  // out_valid takes the pin reset, a cycle ahead of the rest of the slice, so that the port is quiet
+  // from the second cycle of rst_n.
+  always_ff @(posedge clk) begin
+    if (!pin_rst_n) begin
+      out_valid <= 1'b0;
+    end else if (out_free) begin
+      out_valid <= skid_valid | push;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
       out_last <= 1'b0;
       skid_valid <= 1'b0;
       samples_done <= 1'b0;
     end else begin
       samples_done <= out_valid & out_ready & out_last;
       if (out_free) begin
-        out_valid <= skid_valid | push;
         out_last <= skid_valid ? skid_last : push & rotate_last;
         skid_valid <= 1'b0;
       end else if (push) begin

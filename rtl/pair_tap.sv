@@ -2,7 +2,9 @@
 // Both samples of each of the 16 pairs are caught from the beat stream, and a pair is queued once both
 // are in. Queued pairs go through one multiplier, lowest pair first, as late times conjugate early.
 // After the 16th pair of a cell the same pairs are sent once more with the imag flag set, so that the
-// scorer can form the winner's imaginary sum without a second set of multipliers.
+// scorer can form the winner's imaginary sum without a second set of multipliers. The multiplier
+// takes three stages: partial products by five-bit chunks of the early sample, their sums in pairs,
+// and the final sum.
 module pair_tap
   import dmc_pkg::*;
 #(
@@ -23,7 +25,8 @@ module pair_tap
   input  logic [PAIRS-1:0]            late_is_a,
   input  logic [FIRE_TIME_WIDTH-1:0]  separation [PAIRS],
 
-  // Picked pair, product two cycles later; one separation for each reader, to spread its fan-out
+  // Picked pair, its separation a cycle later and its product three cycles later; one separation
+  // for each reader, to spread its fan-out
   output logic                        pick_valid,
   output logic                        pick_first,
   output logic                        pick_last,
@@ -35,8 +38,10 @@ module pair_tap
 );
 
   localparam int HALF = SAMPLE_WIDTH / 2;
-  localparam int SPLIT = HALF / 2;
-  localparam int PART_WIDTH = HALF + SPLIT + 1;
+  localparam int CHUNK = 5;
+  localparam int CHUNKS = 3;
+  localparam int PART_WIDTH = HALF + CHUNK + 1;
+  localparam int PAIR_WIDTH = PART_WIDTH + 1;
   localparam int SUM_WIDTH = 2 * HALF + 1;
 
   logic                     gated_clk;
@@ -57,7 +62,7 @@ module pair_tap
   logic [PAIR_INDEX_WIDTH:0] pick_count;
   logic                     imag_pass;
   logic [1:0]               cell_slot;
-  logic                     multiply_valid;
+  logic [1:0]               multiply_valid;
 
   logic [SAMPLE_WIDTH-1:0]  picked_a;
   logic [SAMPLE_WIDTH-1:0]  picked_b;
@@ -65,15 +70,7 @@ module pair_tap
   logic                     picked_late_a;
   logic [SAMPLE_WIDTH-1:0]  late_sample;
   logic [SAMPLE_WIDTH-1:0]  early_sample;
-
-  logic signed [PART_WIDTH-1:0] real_real_low;
-  logic signed [PART_WIDTH-1:0] real_real_high;
-  logic signed [PART_WIDTH-1:0] imag_imag_low;
-  logic signed [PART_WIDTH-1:0] imag_imag_high;
-  logic signed [PART_WIDTH-1:0] imag_real_low;
-  logic signed [PART_WIDTH-1:0] imag_real_high;
-  logic signed [PART_WIDTH-1:0] real_imag_low;
-  logic signed [PART_WIDTH-1:0] real_imag_high;
+  logic [FIRE_TIME_WIDTH-1:0] held_separation;
 
   // Clock gate
   assign any_pending = |pending;
@@ -81,7 +78,7 @@ module pair_tap
   dmc_clock_gate u_gate (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(beat_valid | any_pending | pick_valid | multiply_valid),
+    .enable(beat_valid | any_pending | pick_valid | (|multiply_valid)),
     .test_mode(test_mode),
     .gated_clk(gated_clk)
   );
@@ -157,12 +154,12 @@ module pair_tap
       pick_count <= '0;
       imag_pass <= 1'b0;
       pick_valid <= 1'b0;
-      multiply_valid <= 1'b0;
+      multiply_valid <= '0;
     end else begin
       have_a <= (cell_start ? '0 : have_a) | take_a;
       have_b <= (cell_start ? '0 : have_b) | take_b;
       pick_valid <= any_pending;
-      multiply_valid <= pick_valid;
+      multiply_valid <= {multiply_valid[0], pick_valid};
       if (cell_start) begin
         pick_count <= '0;
         imag_pass <= 1'b0;
@@ -203,8 +200,9 @@ module pair_tap
   always_ff @(posedge gated_clk) begin
     late_sample <= picked_late_a ? picked_a : picked_b;
     early_sample <= picked_late_a ? picked_b : picked_a;
+    held_separation <= picked_separation;
     for (int copy = 0; copy < COPIES; copy++) begin
-      pick_separation[copy] <= picked_separation;
+      pick_separation[copy] <= held_separation;
     end
     pick_first <= pick_count == '0;
     pick_last <= pick_count == (PAIR_INDEX_WIDTH + 1)'(PAIRS - 1);
@@ -212,40 +210,60 @@ module pair_tap
     pick_slot <= cell_slot;
   end
 
-  // Pair multiplier, split at bit SPLIT of the early sample
-  logic signed [HALF-1:0]  late_real;
-  logic signed [HALF-1:0]  late_imag;
-  logic signed [SPLIT:0]   early_real_low;
-  logic signed [SPLIT-1:0] early_real_high;
-  logic signed [SPLIT:0]   early_imag_low;
-  logic signed [SPLIT-1:0] early_imag_high;
+  // Pair multiplier, partial products by chunks of the early sample, the top chunk signed
+  logic signed [HALF-1:0] late_real;
+  logic signed [HALF-1:0] late_imag;
+  logic signed [CHUNK:0]  early_real_chunk [CHUNKS];
+  logic signed [CHUNK:0]  early_imag_chunk [CHUNKS];
 
   assign late_real = late_sample[HALF-1:0];
   assign late_imag = late_sample[SAMPLE_WIDTH-1:HALF];
-  assign early_real_low = {1'b0, early_sample[SPLIT-1:0]};
-  assign early_real_high = early_sample[HALF-1:SPLIT];
-  assign early_imag_low = {1'b0, early_sample[HALF+SPLIT-1:HALF]};
-  assign early_imag_high = early_sample[SAMPLE_WIDTH-1:HALF+SPLIT];
 
-  always_ff @(posedge gated_clk) begin
-    real_real_low <= late_real * early_real_low;
-    real_real_high <= late_real * early_real_high;
-    imag_imag_low <= late_imag * early_imag_low;
-    imag_imag_high <= late_imag * early_imag_high;
-    imag_real_low <= late_imag * early_real_low;
-    imag_real_high <= late_imag * early_real_high;
-    real_imag_low <= late_real * early_imag_low;
-    real_imag_high <= late_real * early_imag_high;
+  for (genvar chunk = 0; chunk < CHUNKS - 1; chunk++) begin : g_chunk
+    assign early_real_chunk[chunk] = {1'b0, early_sample[chunk*CHUNK+:CHUNK]};
+    assign early_imag_chunk[chunk] = {1'b0, early_sample[HALF+chunk*CHUNK+:CHUNK]};
   end
 
-  // Pair multiplier, sums
+  assign early_real_chunk[CHUNKS-1] = early_sample[HALF-1:(CHUNKS-1)*CHUNK];
+  assign early_imag_chunk[CHUNKS-1] = early_sample[SAMPLE_WIDTH-1:HALF+(CHUNKS-1)*CHUNK];
+
+  logic signed [PART_WIDTH-1:0] real_real [CHUNKS];
+  logic signed [PART_WIDTH-1:0] imag_imag [CHUNKS];
+  logic signed [PART_WIDTH-1:0] imag_real [CHUNKS];
+  logic signed [PART_WIDTH-1:0] real_imag [CHUNKS];
+
+  always_ff @(posedge gated_clk) begin
+    for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+      real_real[chunk] <= late_real * early_real_chunk[chunk];
+      imag_imag[chunk] <= late_imag * early_imag_chunk[chunk];
+      imag_real[chunk] <= late_imag * early_real_chunk[chunk];
+      real_imag[chunk] <= late_real * early_imag_chunk[chunk];
+    end
+  end
+
+  // Pair multiplier, sums of each chunk
+  logic signed [PAIR_WIDTH-1:0] chunk_real [CHUNKS];
+  logic signed [PAIR_WIDTH-1:0] chunk_imag [CHUNKS];
+
+  always_ff @(posedge gated_clk) begin
+    for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+      chunk_real[chunk] <= PAIR_WIDTH'(real_real[chunk]) + PAIR_WIDTH'(imag_imag[chunk]);
+      chunk_imag[chunk] <= PAIR_WIDTH'(imag_real[chunk]) - PAIR_WIDTH'(real_imag[chunk]);
+    end
+  end
+
+  // Pair multiplier, final sums
   logic signed [SUM_WIDTH-1:0] sum_real;
   logic signed [SUM_WIDTH-1:0] sum_imag;
 
-  assign sum_real = SUM_WIDTH'(real_real_low) + (SUM_WIDTH'(real_real_high) <<< SPLIT)
-                  + SUM_WIDTH'(imag_imag_low) + (SUM_WIDTH'(imag_imag_high) <<< SPLIT);
-  assign sum_imag = SUM_WIDTH'(imag_real_low) + (SUM_WIDTH'(imag_real_high) <<< SPLIT)
-                  - SUM_WIDTH'(real_imag_low) - (SUM_WIDTH'(real_imag_high) <<< SPLIT);
+  always_comb begin
+    sum_real = '0;
+    sum_imag = '0;
+    for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+      sum_real += SUM_WIDTH'(chunk_real[chunk]) <<< (chunk * CHUNK);
+      sum_imag += SUM_WIDTH'(chunk_imag[chunk]) <<< (chunk * CHUNK);
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     product_real <= PRODUCT_WIDTH'(sum_real >>> HALF);

@@ -3,6 +3,7 @@ module rec_stage
   import dmc_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        pin_rst_n,
   input  logic                        rst_n,
 
   // Record fields as they become known
@@ -63,17 +64,24 @@ module rec_stage
   // Output register, loaded one cycle after the previous record left, so rec_ready only clears it
   assign load = ~rec_valid & slot_bit(slot_ready, send_slot);
 
+  // rec_valid takes the pin reset, as out_valid does.
+  always_ff @(posedge clk) begin
+    if (!pin_rst_n) begin
+      rec_valid <= 1'b0;
+    end else if (rec_valid && rec_ready) begin
+      rec_valid <= 1'b0;
+    end else if (load) begin
+      rec_valid <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rec_valid <= 1'b0;
       send_slot <= '0;
       record_done <= 1'b0;
     end else begin
       record_done <= rec_valid & rec_ready;
-      if (rec_valid && rec_ready) begin
-        rec_valid <= 1'b0;
-      end else if (load) begin
-        rec_valid <= 1'b1;
+      if (load) begin
         send_slot <= next_slot(send_slot);
       end
     end

@@ -1,6 +1,8 @@
-// Residual phase of the winner's sum and the refined velocity, one step per cycle.
+// Residual phase of the winner's sum and the refined velocity.
 // A 14-step vectoring CORDIC gives the residual, and a 30-step restoring divider spreads it over
-// the mean separation. Neither is on the latency path, since the record leaves on its own port.
+// the mean separation. Each step takes two cycles (the shifts or the trial difference, then the
+// sums), which keeps a barrel shift or a subtraction alone in its cycle. Neither is on the latency
+// path, since the record leaves on its own port.
 module residual_est
   import dmc_pkg::*;
 (
@@ -49,8 +51,10 @@ module residual_est
   logic signed [CORDIC_WIDTH-1:0]      x;
   logic signed [CORDIC_WIDTH-1:0]      y;
   logic [PHASE_WIDTH-1:0]              z;
+  logic                                step_half;
   logic signed [CORDIC_WIDTH-1:0]      x_shifted;
   logic signed [CORDIC_WIDTH-1:0]      y_shifted;
+  logic [PHASE_WIDTH-1:0]              angle;
   logic signed [CORDIC_WIDTH-1:0]      x_start;
   logic signed [CORDIC_WIDTH-1:0]      y_start;
 
@@ -58,6 +62,7 @@ module residual_est
   logic [SEPARATION_SUM_WIDTH-1:0]     remainder;
   logic [REMAINDER_WIDTH-1:0]          trial;
   logic [REMAINDER_WIDTH:0]            difference;
+  logic [REMAINDER_WIDTH:0]            difference_held;
   logic [PHASE_WIDTH-1:0]              quotient;
   logic                                negative;
   logic [PHASE_WIDTH-1:0]              magnitude;
@@ -75,11 +80,9 @@ module residual_est
     end
   end
 
-  // CORDIC step
+  // CORDIC start
   assign x_start = CORDIC_WIDTH'(real_held);
   assign y_start = CORDIC_WIDTH'(imag_held);
-  assign x_shifted = x >>> step;
-  assign y_shifted = y >>> step;
 
   // Divider step
   assign magnitude = z[PHASE_WIDTH-1] ? -z : z;
@@ -110,7 +113,7 @@ module residual_est
           end
         end
         ROTATE: begin
-          if (step == 5'(CORDIC_STEPS - 1)) begin
+          if (step_half && step == 5'(CORDIC_STEPS - 1)) begin
             phase <= LOAD;
           end
         end
@@ -118,7 +121,7 @@ module residual_est
           phase <= (separation_sum == '0) ? FINISH : DIVIDE;
         end
         DIVIDE: begin
-          if (step == 5'(NUMERATOR_WIDTH - 1)) begin
+          if (step_half && step == 5'(NUMERATOR_WIDTH - 1)) begin
             phase <= FINISH;
           end
         end
@@ -134,6 +137,7 @@ module residual_est
     case (phase)
       IDLE: begin
         step <= '0;
+        step_half <= 1'b0;
         if (x_start < 0) begin
           x <= -x_start;
           y <= -y_start;
@@ -145,15 +149,22 @@ module residual_est
         end
       end
       ROTATE: begin
-        step <= (step == 5'(CORDIC_STEPS - 1)) ? '0 : step + 1'b1;
-        if (y >= 0) begin
-          x <= x + y_shifted;
-          y <= y - x_shifted;
-          z <= z + ANGLE[step[3:0]];
+        step_half <= ~step_half;
+        if (!step_half) begin
+          x_shifted <= x >>> step;
+          y_shifted <= y >>> step;
+          angle <= ANGLE[step[3:0]];
         end else begin
-          x <= x - y_shifted;
-          y <= y + x_shifted;
-          z <= z - ANGLE[step[3:0]];
+          step <= (step == 5'(CORDIC_STEPS - 1)) ? '0 : step + 1'b1;
+          if (y >= 0) begin
+            x <= x + y_shifted;
+            y <= y - x_shifted;
+            z <= z + angle;
+          end else begin
+            x <= x - y_shifted;
+            y <= y + x_shifted;
+            z <= z - angle;
+          end
         end
       end
       LOAD: begin
@@ -163,14 +174,19 @@ module residual_est
         quotient <= '0;
       end
       DIVIDE: begin
-        step <= step + 1'b1;
-        numerator <= {numerator[NUMERATOR_WIDTH-2:0], 1'b0};
-        if (difference[REMAINDER_WIDTH]) begin
-          remainder <= trial[SEPARATION_SUM_WIDTH-1:0];
-          quotient <= {quotient[PHASE_WIDTH-2:0], 1'b0};
+        step_half <= ~step_half;
+        if (!step_half) begin
+          difference_held <= difference;
         end else begin
-          remainder <= difference[SEPARATION_SUM_WIDTH-1:0];
-          quotient <= {quotient[PHASE_WIDTH-2:0], 1'b1};
+          step <= step + 1'b1;
+          numerator <= {numerator[NUMERATOR_WIDTH-2:0], 1'b0};
+          if (difference_held[REMAINDER_WIDTH]) begin
+            remainder <= trial[SEPARATION_SUM_WIDTH-1:0];
+            quotient <= {quotient[PHASE_WIDTH-2:0], 1'b0};
+          end else begin
+            remainder <= difference_held[SEPARATION_SUM_WIDTH-1:0];
+            quotient <= {quotient[PHASE_WIDTH-2:0], 1'b1};
+          end
         end
       end
       default: begin

@@ -1,7 +1,7 @@
 // Bank read mux and the eight complex multipliers that remove the ramp from every sample.
 // Read data is registered straight from the banks, then muxed into lanes while the twiddle of the
-// beat's transmitter is loaded. Each product is formed as two halves, split at the middle bit of the twiddle,
-// and the next stage adds the halves, rounds and saturates.
+// beat's transmitter is loaded. Each real product is formed as two parts, split at the middle bit of
+// the twiddle, the next stage adds the four parts of each output and rounds, and the last one saturates.
 // The whole pipeline moves only when out_stage can take a beat, by its clock gate.
 module rotator
   import dmc_pkg::*;
@@ -30,8 +30,9 @@ module rotator
 
   localparam int HALF = SAMPLE_WIDTH / 2;
   localparam int SPLIT = TWIDDLE_WIDTH / 2;
-  localparam int PART_WIDTH = HALF + SPLIT + 2;
+  localparam int PART_WIDTH = HALF + SPLIT + 1;
   localparam int SUM_WIDTH = HALF + TWIDDLE_WIDTH + 3;
+  localparam int ROUNDED_WIDTH = SUM_WIDTH - TWIDDLE_WIDTH + 1;
   localparam logic signed [SUM_WIDTH-1:0] ROUNDING = SUM_WIDTH'(2 ** (TWIDDLE_WIDTH - 2));
 
   logic                            gated_clk;
@@ -43,12 +44,14 @@ module rotator
   logic                            mix_last;
   logic                            product_valid;
   logic                            product_last;
+  logic                            sum_valid;
+  logic                            sum_last;
   logic [BEAT_WIDTH-1:0]           beat;
 
   dmc_clock_gate u_gate (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(advance & (read_valid | held_valid | mix_valid | product_valid | rotate_valid)),
+    .enable(advance & (read_valid | held_valid | mix_valid | product_valid | sum_valid | rotate_valid)),
     .test_mode(test_mode),
     .gated_clk(gated_clk)
   );
@@ -81,15 +84,18 @@ module rotator
     if (!rst_n) begin
       mix_valid <= 1'b0;
       product_valid <= 1'b0;
+      sum_valid <= 1'b0;
       rotate_valid <= 1'b0;
     end else begin
       mix_valid <= held_valid;
       product_valid <= mix_valid;
-      rotate_valid <= product_valid;
+      sum_valid <= product_valid;
+      rotate_valid <= sum_valid;
     end
     mix_last <= held_beat == BEAT_INDEX_WIDTH'(BEATS - 1);
     product_last <= mix_last;
-    rotate_last <= product_last;
+    sum_last <= product_last;
+    rotate_last <= sum_last;
   end
 
   // Lanes
@@ -102,12 +108,20 @@ module rotator
     logic signed [TWIDDLE_WIDTH-SPLIT-1:0] sine_high;
     logic signed [HALF-1:0]       mix_real;
     logic signed [HALF-1:0]       mix_imag;
-    logic signed [PART_WIDTH-1:0] real_low;
-    logic signed [PART_WIDTH-1:0] real_high;
-    logic signed [PART_WIDTH-1:0] imag_low;
-    logic signed [PART_WIDTH-1:0] imag_high;
-    logic signed [SUM_WIDTH-1:0]  out_real;
-    logic signed [SUM_WIDTH-1:0]  out_imag;
+
+    // Parts, named by sample half and twiddle part
+    logic signed [PART_WIDTH-1:0] real_cosine_low;
+    logic signed [PART_WIDTH-1:0] real_cosine_high;
+    logic signed [PART_WIDTH-1:0] real_sine_low;
+    logic signed [PART_WIDTH-1:0] real_sine_high;
+    logic signed [PART_WIDTH-1:0] imag_cosine_low;
+    logic signed [PART_WIDTH-1:0] imag_cosine_high;
+    logic signed [PART_WIDTH-1:0] imag_sine_low;
+    logic signed [PART_WIDTH-1:0] imag_sine_high;
+    logic signed [SUM_WIDTH-1:0]  full_real;
+    logic signed [SUM_WIDTH-1:0]  full_imag;
+    logic signed [ROUNDED_WIDTH-1:0] rounded_real;
+    logic signed [ROUNDED_WIDTH-1:0] rounded_imag;
 
     // Lane samples, and a copy of the twiddle for each lane to keep the fan-out of its recoding low
     always_ff @(posedge gated_clk) begin
@@ -124,29 +138,41 @@ module rotator
     assign sine_low = {1'b0, sine[SPLIT-1:0]};
     assign sine_high = sine[TWIDDLE_WIDTH-1:SPLIT];
 
-    // Products in halves
+    // Parts
     always_ff @(posedge gated_clk) begin
-      real_low <= mix_real * cosine_low + mix_imag * sine_low;
-      real_high <= mix_real * cosine_high + mix_imag * sine_high;
-      imag_low <= mix_imag * cosine_low - mix_real * sine_low;
-      imag_high <= mix_imag * cosine_high - mix_real * sine_high;
+      real_cosine_low <= mix_real * cosine_low;
+      real_cosine_high <= mix_real * cosine_high;
+      real_sine_low <= mix_real * sine_low;
+      real_sine_high <= mix_real * sine_high;
+      imag_cosine_low <= mix_imag * cosine_low;
+      imag_cosine_high <= mix_imag * cosine_high;
+      imag_sine_low <= mix_imag * sine_low;
+      imag_sine_high <= mix_imag * sine_high;
     end
 
-    // Sums, rounding and saturation
-    assign out_real = (SUM_WIDTH'(real_low) + (SUM_WIDTH'(real_high) <<< SPLIT) + ROUNDING) >>> (TWIDDLE_WIDTH - 1);
-    assign out_imag = (SUM_WIDTH'(imag_low) + (SUM_WIDTH'(imag_high) <<< SPLIT) + ROUNDING) >>> (TWIDDLE_WIDTH - 1);
+    // Sums and rounding
+    assign full_real = SUM_WIDTH'(real_cosine_low) + SUM_WIDTH'(imag_sine_low)
+                     + ((SUM_WIDTH'(real_cosine_high) + SUM_WIDTH'(imag_sine_high)) <<< SPLIT) + ROUNDING;
+    assign full_imag = SUM_WIDTH'(imag_cosine_low) - SUM_WIDTH'(real_sine_low)
+                     + ((SUM_WIDTH'(imag_cosine_high) - SUM_WIDTH'(real_sine_high)) <<< SPLIT) + ROUNDING;
 
     always_ff @(posedge gated_clk) begin
-      rotate_data[lane*SAMPLE_WIDTH+:HALF] <= saturate(out_real);
-      rotate_data[lane*SAMPLE_WIDTH+HALF+:HALF] <= saturate(out_imag);
+      rounded_real <= ROUNDED_WIDTH'(full_real >>> (TWIDDLE_WIDTH - 1));
+      rounded_imag <= ROUNDED_WIDTH'(full_imag >>> (TWIDDLE_WIDTH - 1));
+    end
+
+    // Saturation
+    always_ff @(posedge gated_clk) begin
+      rotate_data[lane*SAMPLE_WIDTH+:HALF] <= saturate(rounded_real);
+      rotate_data[lane*SAMPLE_WIDTH+HALF+:HALF] <= saturate(rounded_imag);
     end
   end
 
-  function automatic logic [HALF-1:0] saturate(input logic signed [SUM_WIDTH-1:0] value);
-    if (value > SUM_WIDTH'(2 ** (HALF - 1) - 1)) begin
+  function automatic logic [HALF-1:0] saturate(input logic signed [ROUNDED_WIDTH-1:0] value);
+    if (value > ROUNDED_WIDTH'(2 ** (HALF - 1) - 1)) begin
       return HALF'(2 ** (HALF - 1) - 1);
     end
-    if (value < -SUM_WIDTH'(2 ** (HALF - 1))) begin
+    if (value < -ROUNDED_WIDTH'(2 ** (HALF - 1))) begin
       return HALF'(2 ** (HALF - 1));
     end
     return value[HALF-1:0];

@@ -58,6 +58,8 @@ module twiddle_gen
   logic [FIRE_TIME_WIDTH-1:0]        phase_b;
   logic                              step_late_a;
   logic [FIRE_TIME_WIDTH-1:0]        step_separation;
+  logic                              walk_sum;
+  logic [FIRE_TIME_WIDTH-1:0]        sum_separation;
 
   // Generator and queue
   logic [1:0]                        generate_slot;
@@ -69,8 +71,12 @@ module twiddle_gen
   logic [PHASE_WIDTH-1:0]            generate_rate;
   logic [PHASE_WIDTH-1:0]            issue_rate;
   logic [FIRE_TIME_WIDTH-1:0]        issue_time;
-  logic signed [TWIDDLE_WIDTH-1:0]   lookup_cosine;
-  logic signed [TWIDDLE_WIDTH-1:0]   lookup_sine;
+  logic                              lookup_cosine_flip;
+  logic                              lookup_sine_flip;
+  logic                              cosine_flip;
+  logic                              sine_flip;
+  logic [TWIDDLE_WIDTH-2:0]          cosine_magnitude;
+  logic [TWIDDLE_WIDTH-2:0]          sine_magnitude;
   logic [2:0]                        in_flight;
   logic [1:0]                        queue_count;
   logic                              queue_read;
@@ -81,7 +87,7 @@ module twiddle_gen
   dmc_clock_gate u_gate (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(cfg_written | walk_active | walk_step | generate_issue | (|lookup_valid) | twiddle_pop),
+    .enable(cfg_written | walk_active | walk_step | walk_sum | generate_issue | (|lookup_valid) | twiddle_pop),
     .test_mode(test_mode),
     .gated_clk(gated_clk)
   );
@@ -106,17 +112,9 @@ module twiddle_gen
     phase_b <= slot_phase(pair_b[walk_pair][ELEMENT_WIDTH-1:ELEMENT_WIDTH-TRANSMITTER_WIDTH]);
   end
 
-  // Walk, second step: orientation, separation and their sum (B is late on equal times)
+  // Walk, second step: orientation and separation (B is late on equal times)
   assign step_late_a = phase_a > phase_b;
   assign step_separation = step_late_a ? phase_a - phase_b : phase_b - phase_a;
-
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n || cfg_written) begin
-      separation_sum <= '0;
-    end else if (walk_step) begin
-      separation_sum <= separation_sum + SEPARATION_SUM_WIDTH'(step_separation);
-    end
-  end
 
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     always_ff @(posedge gated_clk) begin
@@ -127,9 +125,27 @@ module twiddle_gen
     end
   end
 
+  // Walk, third step: the separation sum
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n || cfg_written) begin
+      walk_sum <= 1'b0;
+    end else begin
+      walk_sum <= walk_step;
+    end
+    sum_separation <= step_separation;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n || cfg_written) begin
+      separation_sum <= '0;
+    end else if (walk_sum) begin
+      separation_sum <= separation_sum + SEPARATION_SUM_WIDTH'(sum_separation);
+    end
+  end
+
   // Generator, one transmitter per cycle while the queue has room
   assign in_flight = 3'(lookup_valid[0]) + 3'(lookup_valid[1]) + 3'(lookup_valid[2]) + 3'(lookup_valid[3]);
-  assign generate_issue = slot_bit(slot_waiting, generate_slot) & ~walk_active & ~walk_step
+  assign generate_issue = slot_bit(slot_waiting, generate_slot) & ~walk_active & ~walk_step & ~walk_sum
                         & (3'(queue_count) + in_flight < 3'(QUEUE_DEPTH));
 
   always_ff @(posedge gated_clk) begin
@@ -167,9 +183,17 @@ module twiddle_gen
     .clk(gated_clk),
     .rate(issue_rate),
     .fire_time(issue_time),
-    .cosine(lookup_cosine),
-    .sine(lookup_sine)
+    .cosine_flip(lookup_cosine_flip),
+    .sine_flip(lookup_sine_flip),
+    .cosine_magnitude(cosine_magnitude),
+    .sine_magnitude(sine_magnitude)
   );
+
+  // Signs, in step with the magnitudes
+  always_ff @(posedge gated_clk) begin
+    cosine_flip <= lookup_cosine_flip;
+    sine_flip <= lookup_sine_flip;
+  end
 
   always_comb begin
     generate_rate = '0;
@@ -194,12 +218,19 @@ module twiddle_gen
       end
     end
     if (queue_write) begin
-      queue_cosine[queue_read ^ queue_count[0]] <= lookup_cosine;
-      queue_sine[queue_read ^ queue_count[0]] <= lookup_sine;
+      queue_cosine[queue_read ^ queue_count[0]] <= signed_twiddle(cosine_flip, cosine_magnitude);
+      queue_sine[queue_read ^ queue_count[0]] <= signed_twiddle(sine_flip, sine_magnitude);
     end
   end
 
   assign twiddle_cosine = queue_cosine[queue_read];
   assign twiddle_sine = queue_sine[queue_read];
+
+  function automatic logic signed [TWIDDLE_WIDTH-1:0] signed_twiddle(input logic flip,
+                                                                     input logic [TWIDDLE_WIDTH-2:0] magnitude);
+    logic signed [TWIDDLE_WIDTH-1:0] value;
+    value = {1'b0, magnitude};
+    return flip ? -value : value;
+  endfunction
 
 endmodule
