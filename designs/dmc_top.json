@@ -81,7 +81,8 @@
   "spec": "doc/specification.rst",
   "model": "model/dmc_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "dmc_slice"
   ],
   "platform": "asap7",
   "flow": {
