@@ -11,7 +11,7 @@ TOP_EARLY_INPUT := $(TOP_NETLIST)
 
 SIGNOFF_OUT := build/signoff_runs
 
-.PHONY: test model bench-slice bench-top early-slice early-top signoff
+.PHONY: test model bench-slice bench-top early-slice early-top pictures
 
 # Everything CI runs, in order
 test: model bench-slice bench-top slice-gpl slice-check slice-equiv early-slice early-top
@@ -35,3 +35,15 @@ early-slice: $(SLICE_RESULTS)/3_place.def
 
 early-top: $(TOP_EARLY_INPUT)
 	signoff run signoff/dmc_top.toml --early $(TOP_EARLY_INPUT) -j $(THREADS) --out $(SIGNOFF_OUT)/dmc_top.early
+
+# Layout pictures for the documents (committed, made by flow/picture.py)
+PICTURE_LEFS = $(SYNTH_TECH_LEF) $(SYNTH_LEF_FILES)
+
+pictures: $(SLICE_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
+	mkdir -p doc/images
+	PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_LAYERS='M1 M4 M5' PICTURE_SIZE=300x450 \
+	  PICTURE_DEF=$(SLICE_RESULTS)/3_place.def PICTURE_PNG=$(abspath doc/images/dmc_slice_placed.png) \
+	  klayout -zz -r flow/picture.py
+	PICTURE_LEFS='$(PICTURE_LEFS) $(SLICE_VIEWS)/dmc_slice.lef' PICTURE_LAYERS='M1 M5' PICTURE_SIZE=600x450 \
+	  PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_PNG=$(abspath doc/images/dmc_top_placed.png) \
+	  klayout -zz -r flow/picture.py

@@ -1,0 +1,22 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup at SS,
+hold at FF, both with ideal clocks before the clock tree. Area is the cell
+area without macros. A record of each run is in this folder.
+
+=========== ================ ========== ========= ========== ========= ===== ============ ===========================================
+Run         Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC   Area (um2)   Record
+=========== ================ ========== ========= ========== ========= ===== ============ ===========================================
+slice-0     synthesis        -161 est.  -65,515   n/a        n/a       n/a   12,840       2026-12-23-slice-first-synthesis.rst
+slice-1     placement        -35.6      -219.6    +4.5       n/a       n/a   12,840 synth 2026-12-23-first-placement.rst
+explore-1   global route     -179.1     -19,650   n/a        6         n/a   n/a          2026-12-23-explore-slice-clock-tree.rst
+top-1       placement        -161.3     -4,234    +6.3       n/a       n/a   4,758        2026-12-23-first-placement.rst
+slice-2     placement        +7.8       0.0       +4.6       n/a       n/a   12,552 synth 2026-12-24-second-placement.rst
+top-2       placement        +70.5      0.0       +4.2       n/a       n/a   n/a          2026-12-24-second-placement.rst
+=========== ================ ========== ========= ========== ========= ===== ============ ===========================================
+
+slice-0, slice-1, explore-1 and top-1 ran on the RTL of commit bc2b7c1
+(``TWIDDLE_WIDTH`` 12). slice-2 and top-2 ran on commit 2a52960
+(``TWIDDLE_WIDTH`` 10, pipelined paths). Top WNS is for the ``func`` view
+(``scan_en`` and ``test_mode`` at 0, as the sign-off mode holds them).
