@@ -206,6 +206,10 @@ Port            Dir   Width  Meaning
 ``scan_out``    out   8      chain outputs
 =============== ===== ====== ==================================================
 
+The slice registers ``rst_n`` at the pin and acts two cycles behind it,
+except that ``out_valid``, ``rec_valid`` and ``in_credit`` are 0 from the
+first clock edge with ``rst_n`` low.
+
 The top sends a cell to a slice only against a credit, as 96 beats with
 ``in_first`` on the first one. Beats of a cell may have gaps between them, and
 ``in_cell`` is read with ``in_first``. Two cells for one slice have at least

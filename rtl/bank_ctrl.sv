@@ -7,7 +7,7 @@ module bank_ctrl
   import dmc_pkg::*;
 (
   input  logic                        clk,
-  input  logic                        pin_rst_n,
+  input  logic                        port_rst_n,
   input  logic                        rst_n,
 
   // Beats to write
@@ -212,9 +212,9 @@ module bank_ctrl
     end
   end
 
-  // in_credit takes the pin reset, as out_valid does.
+  // in_credit takes rst_n straight from the port, as out_valid does.
   always_ff @(posedge clk) begin
-    if (!pin_rst_n) begin
+    if (!port_rst_n) begin
       in_credit <= 1'b0;
     end else begin
       in_credit <= |slot_free;

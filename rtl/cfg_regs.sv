@@ -3,7 +3,6 @@ module cfg_regs
   import dmc_pkg::*;
 (
   input  logic                       clk,
-  input  logic                       rst_n,
   input  logic                       test_mode,
   input  logic                       cfg_valid,
   input  logic [CFG_ADDRESS_WIDTH-1:0] cfg_addr,
@@ -124,13 +123,10 @@ module cfg_regs
   assign hyp_step = hyp_word[1];
   assign dop_scale = hyp_word[2];
 
-  // Every write restarts the pair walk, reserved addresses included.
+  // Every write restarts the pair walk, reserved addresses included. The flag has no reset either,
+  // so a write near the end of a reset still restarts the walk that follows it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      written <= 1'b0;
-    end else begin
-      written <= write_valid;
-    end
+    written <= write_valid;
   end
 
 endmodule

@@ -43,6 +43,7 @@ module dmc_slice
   logic [PAIRS-1:0]                late_is_a;
   logic [FIRE_TIME_WIDTH-1:0]      separation [PAIRS];
   logic [SEPARATION_SUM_WIDTH-1:0] separation_sum;
+  logic                            table_ready;
 
   // Beats
   logic                            beat_valid;
@@ -100,9 +101,9 @@ module dmc_slice
   assign scan_out = '0;
 
   // Reset, registered at the pin and then copied once for each unit. The slice acts two cycles
-  // behind rst_n, and the input and configuration ports keep the same two cycles.
+  // behind rst_n, and the input and configuration ports keep the same two cycles. Only the three
+  // output valids take rst_n from the port, so that no output is offered in reset.
   logic pin_rst_n;
-  logic cfg_rst_n;
   logic in_rst_n;
   logic bank_rst_n;
   logic tap_rst_n;
@@ -116,7 +117,6 @@ module dmc_slice
 
   always_ff @(posedge clk) begin
     pin_rst_n <= rst_n;
-    cfg_rst_n <= pin_rst_n;
     in_rst_n <= pin_rst_n;
     bank_rst_n <= pin_rst_n;
     tap_rst_n <= pin_rst_n;
@@ -131,7 +131,6 @@ module dmc_slice
 
   cfg_regs u_cfg_regs (
     .clk(clk),
-    .rst_n(cfg_rst_n),
     .test_mode(test_mode),
     .cfg_valid(cfg_valid),
     .cfg_addr(cfg_addr),
@@ -163,7 +162,7 @@ module dmc_slice
 
   bank_ctrl u_bank_ctrl (
     .clk(clk),
-    .pin_rst_n(pin_rst_n),
+    .port_rst_n(rst_n),
     .rst_n(bank_rst_n),
     .beat_valid(beat_valid),
     .beat_last(beat_last),
@@ -201,6 +200,7 @@ module dmc_slice
     .pair_b(pair_b),
     .late_is_a(late_is_a),
     .separation(separation),
+    .table_ready(table_ready),
     .pick_valid(pick_valid),
     .pick_first(pick_first),
     .pick_last(pick_last),
@@ -268,7 +268,7 @@ module dmc_slice
 
   rec_stage u_rec_stage (
     .clk(clk),
-    .pin_rst_n(pin_rst_n),
+    .port_rst_n(rst_n),
     .rst_n(record_rst_n),
     .cell_start(beat_valid & beat_first),
     .write_slot(write_slot),
@@ -299,6 +299,7 @@ module dmc_slice
     .late_is_a(late_is_a),
     .separation(separation),
     .separation_sum(separation_sum),
+    .table_ready(table_ready),
     .slot_waiting(slot_waiting),
     .slot_rate(slot_rate),
     .twiddle_ready(twiddle_ready),
@@ -327,7 +328,7 @@ module dmc_slice
 
   out_stage u_out_stage (
     .clk(clk),
-    .pin_rst_n(pin_rst_n),
+    .port_rst_n(rst_n),
     .rst_n(out_rst_n),
     .rotate_valid(rotate_valid),
     .rotate_last(rotate_last),

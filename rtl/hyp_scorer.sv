@@ -66,7 +66,7 @@ module hyp_scorer
     .gated_clk(gated_clk)
   );
 
-  // Hypothesis phases of the cell: the offsets first, then the Doppler phase is added.
+  // Hypothesis phases of the cell, offsets first and the Doppler phase a cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offset_load <= 1'b0;
@@ -118,7 +118,7 @@ module hyp_scorer
     done_slot <= stage_slot[DEPTH];
   end
 
-  // Product as the lanes take it; the imaginary pass swaps the halves and flips the second one.
+  // Product as the lanes take it. The imaginary pass swaps the halves and negates the second one.
   assign source_real = stage_imag[SOURCE_STAGE] ? product_imag : product_real;
   assign source_imag = stage_imag[SOURCE_STAGE] ? product_real : product_imag;
 

@@ -1,4 +1,4 @@
-// Input pin registers, beat register and beat count; the cell tag is read with the first beat
+// Input pin registers, beat register and beat count, with the cell tag taken on the first beat
 module in_stage
   import dmc_pkg::*;
 (

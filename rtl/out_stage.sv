@@ -3,7 +3,7 @@ module out_stage
   import dmc_pkg::*;
 (
   input  logic                  clk,
-  input  logic                  pin_rst_n,
+  input  logic                  port_rst_n,
   input  logic                  rst_n,
   input  logic                  rotate_valid,
   input  logic                  rotate_last,
@@ -26,10 +26,11 @@ module out_stage
   assign push = rotate_valid & ~skid_valid;
   assign out_free = out_ready | ~out_valid;
 
-  // out_valid takes the pin reset, a cycle ahead of the rest of the slice, so that the port is quiet
-  // from the second cycle of rst_n.
+  // out_valid takes rst_n straight from the port, so that the port is quiet from the first edge of a
+  // reset. The rest of the slice follows two cycles later, and it has been idle for many cycles when
+  // rst_n rises, so out_valid stays low until then.
   always_ff @(posedge clk) begin
-    if (!pin_rst_n) begin
+    if (!port_rst_n) begin
       out_valid <= 1'b0;
     end else if (out_free) begin
       out_valid <= skid_valid | push;

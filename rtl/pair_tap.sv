@@ -24,9 +24,10 @@ module pair_tap
   input  logic [ELEMENT_WIDTH-1:0]    pair_b [PAIRS],
   input  logic [PAIRS-1:0]            late_is_a,
   input  logic [FIRE_TIME_WIDTH-1:0]  separation [PAIRS],
+  input  logic                        table_ready,
 
-  // Picked pair, its separation a cycle later and its product three cycles later; one separation
-  // for each reader, to spread its fan-out
+  // Picked pair, with its separation a cycle later and its product three cycles later. Each reader
+  // gets its own copy of the separation, to spread the fan-out.
   output logic                        pick_valid,
   output logic                        pick_first,
   output logic                        pick_last,
@@ -59,6 +60,7 @@ module pair_tap
   logic [PAIRS-1:0]         completed;
   logic [PAIRS-1:0]         chosen;
   logic                     any_pending;
+  logic                     pick;
   logic [PAIR_INDEX_WIDTH:0] pick_count;
   logic                     imag_pass;
   logic [1:0]               cell_slot;
@@ -143,8 +145,10 @@ module pair_tap
     end
   end
 
-  // Lowest pending pair first
-  assign chosen = pending & (~pending + 1'b1);
+  // Lowest pending pair first. Picks wait while the pair table is walked after a configuration
+  // write, because a cell may follow the write at once and its pairs may complete in its first beats.
+  assign pick = any_pending & table_ready;
+  assign chosen = pick ? pending & (~pending + 1'b1) : '0;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -158,19 +162,19 @@ module pair_tap
     end else begin
       have_a <= (cell_start ? '0 : have_a) | take_a;
       have_b <= (cell_start ? '0 : have_b) | take_b;
-      pick_valid <= any_pending;
+      pick_valid <= pick;
       multiply_valid <= {multiply_valid[0], pick_valid};
       if (cell_start) begin
         pick_count <= '0;
         imag_pass <= 1'b0;
       end
-      if (any_pending && pick_count == (PAIR_INDEX_WIDTH + 1)'(PAIRS - 1)) begin
+      if (pick && pick_count == (PAIR_INDEX_WIDTH + 1)'(PAIRS - 1)) begin
         pending <= imag_pass ? '0 : '1;
         pick_count <= '0;
         imag_pass <= ~imag_pass;
       end else begin
         pending <= (pending & ~chosen) | completed;
-        if (any_pending) begin
+        if (pick) begin
           pick_count <= pick_count + 1'b1;
         end
       end

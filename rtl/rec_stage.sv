@@ -3,7 +3,7 @@ module rec_stage
   import dmc_pkg::*;
 (
   input  logic                        clk,
-  input  logic                        pin_rst_n,
+  input  logic                        port_rst_n,
   input  logic                        rst_n,
 
   // Record fields as they become known
@@ -64,9 +64,9 @@ module rec_stage
   // Output register, loaded one cycle after the previous record left, so rec_ready only clears it
   assign load = ~rec_valid & slot_bit(slot_ready, send_slot);
 
-  // rec_valid takes the pin reset, as out_valid does.
+  // rec_valid takes rst_n straight from the port, as out_valid does.
   always_ff @(posedge clk) begin
-    if (!pin_rst_n) begin
+    if (!port_rst_n) begin
       rec_valid <= 1'b0;
     end else if (rec_valid && rec_ready) begin
       rec_valid <= 1'b0;

@@ -151,13 +151,17 @@ module req_seq (
     end
   end
 
-  // Credits, three per slice after reset
+  // Credits, three per slice after reset. A credit is spent from the tag register, a cycle after its
+  // cell starts, and the dealt slice's credit is read from a register. Both lag by a cycle, which is
+  // safe because a slice is dealt again only 96 beats later, and keeps the credit logic off the
+  // issue path.
   logic [7:0]      credit_pulse;
   logic [7:0]      credit_pulse_q;
   logic [7:0][1:0] credit;
   logic [7:0]      credit_ok;
+  logic [7:0]      credit_spent;
   logic [2:0]      deal;
-  logic [7:0]      deal_onehot;
+  logic            deal_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,15 +173,15 @@ module req_seq (
     end
   end
 
-  assign deal_onehot = 8'b1 << deal;
+  assign credit_spent = tag_push ? 8'b1 << tag_slice : 8'b0;
 
   for (genvar s = 0; s < 8; s++) begin : g_credit
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit[s] <= 2'd3;
-      end else if (credit_pulse_q[s] && !(cell_start && deal_onehot[s])) begin
+      end else if (credit_pulse_q[s] && !credit_spent[s]) begin
         credit[s] <= credit[s] + 2'd1;
-      end else if (!credit_pulse_q[s] && cell_start && deal_onehot[s]) begin
+      end else if (!credit_pulse_q[s] && credit_spent[s]) begin
         credit[s] <= credit[s] - 2'd1;
       end
     end
@@ -187,8 +191,12 @@ module req_seq (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       deal <= 3'd0;
-    end else if (cell_start) begin
-      deal <= deal + 3'd1;
+      deal_ok <= 1'b0;
+    end else begin
+      if (cell_start) begin
+        deal <= deal + 3'd1;
+      end
+      deal_ok <= credit_ok[deal];
     end
   end
 
@@ -212,7 +220,7 @@ module req_seq (
   // Issue decision
   logic cell_ok;
 
-  assign cell_ok = (beat != 7'd0) | (credit_ok[deal] & replay_done);
+  assign cell_ok = (beat != 7'd0) | (deal_ok & replay_done);
   assign issue = walking & out_ready & window_ok & cell_ok;
 
   skid_buffer #(
@@ -244,16 +252,16 @@ module req_seq (
     end
   end
 
-  // Cells in flight on each output port
+  // Cells in flight on each output port, counted from the tag register
   logic [5:0] afft_open;
   logic [5:0] vel_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       afft_open <= '0;
-    end else if (cell_start && !afft_cell_done) begin
+    end else if (tag_push && !afft_cell_done) begin
       afft_open <= afft_open + 6'd1;
-    end else if (!cell_start && afft_cell_done) begin
+    end else if (!tag_push && afft_cell_done) begin
       afft_open <= afft_open - 6'd1;
     end
   end
@@ -261,9 +269,9 @@ module req_seq (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       vel_open <= '0;
-    end else if (cell_start && !vel_cell_done) begin
+    end else if (tag_push && !vel_cell_done) begin
       vel_open <= vel_open + 6'd1;
-    end else if (!cell_start && vel_cell_done) begin
+    end else if (!tag_push && vel_cell_done) begin
       vel_open <= vel_open - 6'd1;
     end
   end

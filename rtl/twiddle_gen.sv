@@ -19,6 +19,7 @@ module twiddle_gen
   output logic [PAIRS-1:0]                  late_is_a,
   output logic [FIRE_TIME_WIDTH-1:0]        separation [PAIRS],
   output logic [SEPARATION_SUM_WIDTH-1:0]   separation_sum,
+  output logic                              table_ready,
 
   // Slots to rotate
   input  logic [SLOTS-1:0]                  slot_waiting,
@@ -143,9 +144,11 @@ module twiddle_gen
     end
   end
 
+  assign table_ready = ~walk_active & ~walk_step & ~walk_sum;
+
   // Generator, one transmitter per cycle while the queue has room
   assign in_flight = 3'(lookup_valid[0]) + 3'(lookup_valid[1]) + 3'(lookup_valid[2]) + 3'(lookup_valid[3]);
-  assign generate_issue = slot_bit(slot_waiting, generate_slot) & ~walk_active & ~walk_step & ~walk_sum
+  assign generate_issue = slot_bit(slot_waiting, generate_slot) & table_ready
                         & (3'(queue_count) + in_flight < 3'(QUEUE_DEPTH));
 
   always_ff @(posedge gated_clk) begin

@@ -56,11 +56,11 @@ module twiddle_lookup
     index <= TABLE_INDEX_WIDTH'(sum >> (SUM_WIDTH - TABLE_INDEX_WIDTH));
   end
 
-  // Signs: the cosine is negative in quadrants 1 and 2, the sine in 2 and 3.
+  // Signs by quadrant
   assign cosine_flip = index[8] ^ index[9];
   assign sine_flip = index[9];
 
-  // Table: in odd quadrants the two reads swap.
+  // Table, the two reads swapped in odd quadrants
   assign near = MAGNITUDE_WIDTH'(COS_NEAR[index[7:0]]);
   assign far = MAGNITUDE_WIDTH'(COS_FAR[index[7:0]]);
 
