@@ -30,4 +30,9 @@ define prove_equivalent
 EQUIV_LIBS='$(SYNTH_LIB_FILES)' $(TOOLS_DIR)/eqcheck.sh $(1) $(3) $(4) $(5) $(6) $(2)
 endef
 
+# Four-state reset simulation: $(call four_state,OUT_DIR,BENCH:RUN ...)
+define four_state
+$(TOOLS_DIR)/four_state.sh $(1) $(2)
+endef
+
 endif

@@ -1,0 +1,44 @@
+#!/bin/bash
+# Four-state simulation of reset with the simulator: each named bench run starts from
+# unknown state, and the benches fail on any unknown control output once the reset has acted.
+# Usage: tools/four_state.sh OUT_DIR BENCH:RUN...
+set -euo pipefail
+out=$1
+shift
+mkdir -p "$out"
+
+# Same sources as the sign-off command's bench: packages first, then the RTL, then the bench
+files="$out/files.f"
+{
+  ls rtl/*_pkg.sv
+  ls rtl/*.sv | grep -v '_pkg\.sv$'
+  echo tb/dmc_bench_pkg.sv
+  echo tb/fakeram_256x128.v
+  echo "$out/icg_model.v"
+} > "$files"
+
+# The kit's clock-gate model switches only through its timing checks, so a functional one stands in.
+cat > "$out/icg_model.v" <<'MODEL'
+module ICGx2_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  reg enable_latch;
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+MODEL
+
+failed=0
+for item in "$@"; do
+  bench=${item%%:*}
+  run=${item#*:}
+  log="$out/$bench.$run.log"
+  if poppy sim -f "$files" "tb/$bench.sv" --top "$bench" --seed 1 +test="$run" +period_ns=0.868 > "$log" 2>&1 \
+      && [ "$(tail -n 1 "$log")" = "BENCH PASS" ]; then
+    echo "four-state $bench $run: pass"
+  else
+    echo "four-state $bench $run: FAIL (see $log)"
+    failed=1
+  fi
+done
+exit $failed
