@@ -11,10 +11,10 @@ TOP_EARLY_INPUT := $(TOP_NETLIST)
 
 SIGNOFF_OUT := build/signoff_runs
 
-.PHONY: test model bench-slice bench-top early-slice early-top pictures
+.PHONY: test model bench-slice bench-top four-state early-slice early-top pictures
 
 # Everything CI runs, in order
-test: model bench-slice bench-top slice-gpl slice-check slice-equiv early-slice early-top
+test: model bench-slice bench-top four-state slice-gpl slice-check slice-equiv early-slice early-top
 
 # Reference model and the bench's cases
 model:
@@ -28,6 +28,10 @@ bench-slice:
 
 bench-top:
 	signoff run signoff/dmc_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/dmc_top.bench
+
+# No control output unknown after reset, from an unknown start
+four-state:
+	$(call four_state,build/four_state,dmc_slice_tb:reset_midcell dmc_slice_tb:workload dmc_top_tb:core_reset dmc_top_tb:apb_reset)
 
 # Constraints and taps before routing
 early-slice: $(SLICE_RESULTS)/3_place.def
