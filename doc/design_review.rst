@@ -37,8 +37,8 @@ First review
        slice when the gate first opens.
      - ``dmc_clock_gate`` opens while reset is asserted, and the minimum
        reset length covers the deepest gated pipeline.
-     - Four-state reset simulation (first full pass, not run yet);
-       ``slice-bench:reset_midcell``.
+     - ``make four-state`` (bench runs from an unknown start, failing on
+       an unknown control output after reset); ``slice-bench:reset_midcell``.
    * - R3
      - high
      - Bank 1 turned on its side gets vias to the slice's straps only by
