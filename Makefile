@@ -37,7 +37,10 @@ four-state:
 early-slice: $(SLICE_RESULTS)/3_place.def
 	signoff run signoff/dmc_slice.toml --early $(SLICE_RESULTS)/3_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/dmc_slice.early
 
-early-top: $(TOP_EARLY_INPUT)
+# The slice views are taken from the newest slice database, which only exists once
+# the slice flow has run, so the top is made in a fresh make.
+early-top: slice-place
+	$(MAKE) --no-print-directory top-synth
 	signoff run signoff/dmc_top.toml --early $(TOP_EARLY_INPUT) -j $(THREADS) --out $(SIGNOFF_OUT)/dmc_top.early
 
 # Layout pictures for the documents (committed, made by flow/picture.py)

@@ -28,6 +28,34 @@ input_ns = [0.0, 0.0868]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Clocks and resets come from the chip's own buffers.
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx2_ASAP7_75t_R"
+
+# In shift mode only the chains move; the functional budgets of the locked
+# limits stay in the constraints, so every port keeps at least a tenth of the
+# core period outside.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.0868]
+output_ns = [0.0, 0.0868]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.v"]
