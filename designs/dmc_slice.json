@@ -56,7 +56,8 @@
       "+test=fracslot",
       "+test=reserved",
       "+test=zero",
-      "+test=late_grant"
+      "+test=late_grant",
+      "+test=ties"
     ],
     "timescale": "1ns/1ps"
   },

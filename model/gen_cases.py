@@ -203,7 +203,81 @@ def reserved():
     return case
 
 
-CASES = [stagger, fracslot, extreme, lastbeat, zero, reserved]
+def clustered_slots(rng, spread):
+    """The three transmitters of each chip fire within `spread` of the chip's start."""
+    return [4096 * (tx // 3) + rng.randrange(spread) for tx in range(model.TRANSMITTERS)]
+
+
+def short_pairs(rng, slots):
+    """Pairs inside one chip under one receiver, the last of them completing in beat 95.
+
+    Short separations keep D small, so that the divide spreads a residual of one unit over many
+    units of v, and the hypotheses lie close together, so that the best two scores are near.
+    """
+    within = [(a, b) for chip in range(8) for a in range(3 * chip, 3 * chip + 3)
+              for b in range(a + 1, 3 * chip + 3) if slots[a] != slots[b]]
+    chosen = rng.sample([pair for pair in within if 21 not in pair], model.PAIRS - 1) + [(22, 23)]
+    pairs = []
+    for p, (first, second) in enumerate(chosen):
+        rx = rng.randrange(24, 32) if p == model.PAIRS - 1 else rng.randrange(32)
+        early, late = sorted((first, second), key=lambda tx: slots[tx])
+        early, late = 32 * early + rx, 32 * late + rx
+        pairs.append((late, early) if p % 2 else (early, late))
+    return pairs
+
+
+def separation_sum(config):
+    return sum(model.orient(config, *model.pair_elements(config, p))[2] for p in range(model.PAIRS))
+
+
+def tie_case(name, seed, spread, summary):
+    """Every hypothesis wins in turn, half the cells by a narrow margin, with strong and weak targets."""
+    rng = random.Random(seed)
+    while True:
+        slots = clustered_slots(rng, spread)
+        config = build_config(slots, short_pairs(rng, slots), rng.randrange(65536), 8192, 2 * rng.randrange(4096) + 1)
+        if separation_sum(config) % 2 == 1:
+            break
+    first = rng.randrange(100)
+    case = Case(name, summary, config, 0x100000 + 0x1000 * (seed % 16), (first, first + 1),
+                (8 * (seed % 8), 8 * (seed % 8) + 7))
+    for n, tag in enumerate(case.tags()):
+        h = (n + n // 8) % model.HYPOTHESES
+        narrow = n % 2 == 1
+        amplitude = 3000 if n % 4 < 2 else 9000
+        phi = model.hypothesis_phases(config, tag & 0x7F)
+        best = None
+        for _ in range(200):
+            if narrow:
+                velocity = model.signed16(phi[h]) + rng.choice((-1, 1)) * rng.uniform(3000, 4096)
+            else:
+                velocity = rng.uniform(-32768, 32767)
+            beats = target_cell(rng, slots, velocity, amplitude, NOISE / 3)
+            _, _, details = model.process_cell(config, tag, beats)
+            scores = sorted(details["score_real"], reverse=True)
+            margin = (scores[0] - scores[1]) / max(1, abs(scores[0]))
+            if details["winner"] == h and (best is None or margin < best[0]):
+                best = (margin, beats)
+            if best is not None and (not narrow or best[0] < 0.01):
+                break
+        case.cells.append((tag, beats if best is None else best[1]))
+        case.truth.append(None)
+    return case
+
+
+def tie_short():
+    return tie_case("tie_short", 1107, 160, "separations under 160 units, hypotheses in close contest")
+
+
+def tie_middle():
+    return tie_case("tie_middle", 1108, 600, "separations under 600 units, hypotheses in close contest")
+
+
+def tie_long():
+    return tie_case("tie_long", 1109, 2000, "separations under 2000 units, hypotheses in close contest")
+
+
+CASES = [stagger, fracslot, extreme, lastbeat, zero, reserved, tie_short, tie_middle, tie_long]
 
 
 # Checks that make each case meaningful
@@ -242,6 +316,17 @@ def check_case(case, results):
         saturated = [details["saturated"] for _, _, details in results]
         assert all(saturated), f"extreme: a cell without saturation ({saturated})"
         lines.append(f"saturated samples per cell {saturated}")
+    if case.name.startswith("tie_"):
+        winners = [details["winner"] for _, _, details in results]
+        assert sorted(set(winners)) == list(range(model.HYPOTHESES)), f"{case.name}: winners {winners}"
+        separation = results[0][2]["separation"]
+        assert separation % 2 == 1
+        close = 0
+        for _, _, details in results:
+            scores = sorted(details["score_real"], reverse=True)
+            close += scores[0] - scores[1] <= max(4, abs(scores[0]) // 100)
+        lines.append(f"D {separation}, winners " + " ".join(str(w) for w in winners) +
+                     f", {close} cells with the best two scores within 1%")
     if case.name == "lastbeat":
         pairs = results[0][2]["pairs"]
         assert all(p["a"] // model.LANES == model.BEATS - 1 and p["b"] // model.LANES == model.BEATS - 1 for p in pairs)

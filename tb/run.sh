@@ -9,7 +9,7 @@ period=0.868
 threads=${THREADS:-4}
 
 top_runs="workload fracslot backpressure stalls cfg_midrun extreme core_reset apb_reset reset_cdc_sweep random_start reserved_replay lastbeat"
-slice_runs="workload lastbeat rec_hold out_hold both_hold late_grant reset_midcell extreme fracslot reserved zero"
+slice_runs="workload lastbeat rec_hold out_hold both_hold late_grant reset_midcell extreme fracslot reserved zero ties"
 
 # Extra plusargs of a run
 extra() {
