@@ -20,3 +20,5 @@ slice-0, slice-1, explore-1 and top-1 ran on the RTL of commit bc2b7c1
 (``TWIDDLE_WIDTH`` 12). slice-2 and top-2 ran on commit 2a52960
 (``TWIDDLE_WIDTH`` 10, pipelined paths). Top WNS is for the ``func`` view
 (``scan_en`` and ``test_mode`` at 0, as the sign-off mode holds them).
+
+The benches and mutants are recorded in 2026-12-24-bench-and-mutants.rst.
