@@ -42,6 +42,15 @@ Mutant   Place                                         Why no test shows it
 95       ``twiddle_gen.sv`` clock gate always on       costs power only
 ======== ============================================= ===================================
 
+On commit 90396f6, in a clean checkout with an empty HOME, ``.ci/run`` passed
+in 15.5 minutes: the slice's mutants in 110 s and the top's in 590 s, both
+inside the bars. Four top survivors remain and get better tests next: a
+lane-7 product bit of slice 4's scorer (``score_lane.sv``), slice 0's
+record slot pointer bit 1 inverted (``rec_stage.sv``), slice 1's scorer
+reset stuck inactive (``dmc_slice.sv``, which shows only when a core reset
+lands while slice 1 is scoring), and the LSB of slice 3's imaginary pair
+sums (``pair_tap.sv``).
+
 The top bench's 12 runs took 29 s outside the sign-off command and 49 s
 under it with the machine loaded, against the 40 s that keeps gate
 simulation and mutants quick.
