@@ -39,6 +39,9 @@ SYNTH_DONT_USE = $(SLICE_SYNTH_DONT_USE)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) \
   WORK_HOME=$(SLICE_WORK) SLICE_NETLIST=$(SLICE_NETLIST) NUM_CORES=$(SLICE_THREADS)
 
+ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/dmc_slice/route.mk) \
+  WORK_HOME=$(SLICE_WORK) SLICE_NETLIST=$(SLICE_NETLIST) NUM_CORES=$(SLICE_THREADS)
+
 # A stage is redone when its inputs' content changes: its stamp holds their hash
 # and is rewritten only when that hash moves. $(call content_stamp,STAMP,FILES,WORDS)
 define content_stamp
@@ -47,12 +50,17 @@ define content_stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
-.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-def slice-timing slice-equiv slice-check FORCE
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-def slice-timing slice-equiv slice-check \
+  slice-cts slice-grt slice-route slice-final FORCE
 
 slice-synth: $(SLICE_NETLIST)
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 slice-gpl: $(SLICE_RESULTS)/3_3_place_gp.def
 slice-place: $(SLICE_RESULTS)/3_place.def
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+slice-route: $(SLICE_RESULTS)/5_route.odb
+slice-final: $(SLICE_RESULTS)/6_final.gds
 slice-def: $(SLICE_RESULTS)/2_floorplan.def $(SLICE_RESULTS)/3_3_place_gp.def $(SLICE_RESULTS)/3_place.def
 slice-timing: $(SLICE_WORK)/reports/placed_timing.rpt
 slice-equiv: $(SLICE_WORK)/equiv/passed
@@ -91,6 +99,26 @@ $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_STAMPS)/gpl
 
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock tree, with the banks on the register tree and timing repaired after it
+$(SLICE_STAMPS)/cts: $(SLICE_RESULTS)/3_place.odb FORCE
+	$(call content_stamp,$@,$(SLICE_RESULTS)/3_place.odb flow/dmc_slice/pre_cts.tcl flow/dmc_slice/post_cts.tcl \
+	  flow/dmc_slice/route.mk $(SLICE_SDC_FILES),)
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAMPS)/cts
+	$(ORFS_ROUTE) do-4_1_cts do-4_cts
+
+# Global route with its repairs, then detailed route with antenna repair and fill cells
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
+	$(ORFS_ROUTE) do-5_1_grt
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, the final database, netlist, DEF and parasitics, and the GDS
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
+	$(ORFS_ROUTE) do-finish
+	$(ORFS_ROUTE) do-gds
 
 # Views for the checks and the sign-off tool
 $(SLICE_RESULTS)/3_place.def: $(SLICE_RESULTS)/3_place.odb

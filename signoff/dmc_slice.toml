@@ -3,8 +3,8 @@ design = "designs/dmc_slice.json"
 
 [files]
 synth = "build/flow_slice/synth/dmc_slice.v"
-def = "build/flow_slice/dmc_slice_final.def"
-gds = "build/flow_slice/dmc_slice_final.gds"
+def = "build/flow_slice/results/asap7/dmc_slice/base/6_final.def"
+gds = "build/flow_slice/results/asap7/dmc_slice/base/6_final.gds"
 
 # Slice port budgets are the project's own: half the period on each side of
 # every data port. The test pins are static in func and run at 100 MHz in
