@@ -37,7 +37,8 @@ PLATFORM_DIR=$(ASAP7_DIR) $(PNR_EXE) -threads $(TOP_THREADS) -exit flow/dmc_top/
   || { tail -20 $(SLICE_VIEWS)/views_$(1).log; exit 1; }
 endef
 
-.PHONY: top-slice-views top-synth top-floorplan top-place top-def top-timing top-check top-early
+.PHONY: top-slice-views top-synth top-floorplan top-place top-def top-timing top-check top-early \
+  top-cts top-grt top-route top-final
 
 top-slice-views: $(SLICE_VIEWS)/dmc_slice.lef
 top-synth: $(TOP_NETLIST)
@@ -115,6 +116,33 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_STAMPS)/gpl
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock tree, global route, detailed route, fill and GDS with the slice's GDS merged
+TOP_ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/dmc_top/route.mk) \
+  WORK_HOME=$(TOP_WORK) TOP_NETLIST=$(TOP_NETLIST) SLICE_VIEWS=$(SLICE_VIEWS) NUM_CORES=$(TOP_THREADS) \
+  DONT_USE_CELLS='$(SLICE_DONT_USE)' SLICE_GDS=$(SLICE_RESULTS)/6_final.gds
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call content_stamp,$@,$(TOP_RESULTS)/3_place.odb flow/dmc_top/pre_cts.tcl flow/dmc_top/post_cts.tcl flow/dmc_top/port_hold.tcl flow/dmc_top/post_grt.tcl \
+	  flow/dmc_top/route.mk $(TOP_SDC_FILES),)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
+	$(TOP_ORFS_ROUTE) do-4_1_cts do-4_cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS_ROUTE) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(SLICE_RESULTS)/6_final.gds
+	$(TOP_ORFS_ROUTE) do-finish
+	$(TOP_ORFS_ROUTE) do-gds
 
 # Views for the checks and the sign-off tool
 $(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_place.odb

@@ -1,0 +1,172 @@
+# After the register tree: the slices' trunk, an H-tree along the channels from
+# the clock port, and delay at the root of whichever side is early, so that the
+# registers inside the slices (trunk plus the slice's own insertion, from its
+# timing view) and the top's registers see the clock at about the same time.
+# The placement estimate takes the trunk some 60 ps faster than extraction
+# does, so the latest slice is aimed 20 to 60 ps early here, and the others
+# are brought within 20 ps of it.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set delay_cell BUFx4f_ASAP7_75t_L
+
+proc trunk_buffer {name x y input {cell BUFx16f_ASAP7_75t_L}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Slice clock pins and the channels between the slices
+set pins {}
+foreach iterm $::slice_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  lappend pins [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm]
+}
+set xs [lsort -real -unique [lmap pin $pins {lindex $pin 0}]]
+set south_slice_top 0
+foreach iterm $::slice_clock_pins {
+  set box [[$iterm getInst] getBBox]
+  set top [expr {double([$box yMax]) / $dbu}]
+  set bottom [expr {double([$box yMin]) / $dbu}]
+  if {$south_slice_top == 0 || $top < $south_slice_top} {
+    set south_slice_top $top
+  }
+  if {![info exists north_slice_bottom] || $bottom > $north_slice_bottom} {
+    set north_slice_bottom $bottom
+  }
+}
+set channel_y [expr {($south_slice_top + $north_slice_bottom) / 2}]
+
+# Root at the channels' middle, fed from a buffer at the clock port
+set port_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {double([$port_box xMax]) / $dbu + 2.0}]
+set port_y [expr {double([$port_box yMin]) / $dbu}]
+set centre_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+set feed [trunk_buffer slice_trunk_port $port_x $port_y $port_net]
+set feed [trunk_buffer slice_trunk_feed [expr {($port_x + $centre_x) / 2}] $channel_y $feed]
+set root [trunk_buffer slice_trunk_root $centre_x $channel_y $feed]
+
+# Halves, columns and one leaf buffer for each slice, midway down the channel
+# between the column's buffer and the slice's pin
+set half_count [expr {[llength $xs] / 2}]
+foreach side {west east} columns [list [lrange $xs 0 $half_count-1] [lrange $xs $half_count end]] {
+  set side_x [expr {([lindex $columns 0] + [lindex $columns end]) / 2}]
+  set side_net [trunk_buffer slice_trunk_$side $side_x $channel_y $root]
+  foreach column $columns {
+    set column_index [lsearch -real $xs $column]
+    set column_net [trunk_buffer slice_trunk_column$column_index [expr {$column - 4.0}] $channel_y $side_net]
+    foreach pin $pins {
+      lassign $pin x y iterm
+      if {$x != $column} {
+        continue
+      }
+      set slice [[$iterm getInst] getName]
+      set leaf_net [trunk_buffer slice_trunk_leaf_$slice [expr {$x - 4.0}] [expr {($y + $channel_y) / 2}] $column_net]
+      $iterm connect $leaf_net
+    }
+  }
+}
+global_connect
+detailed_placement
+
+# Trunk wires at twice the width and spacing: the trunk is long, and its wire
+# resistance set most of its delay
+create_ndr -name slice_trunk -width {M4:M5 0.048 M6:M7 0.064} -spacing {M4:M5 0.048 M6:M7 0.064}
+foreach net [$block getNets] {
+  if {[string match slice_trunk_* [$net getName]]} {
+    assign_ndr -ndr slice_trunk -net [$net getName]
+  }
+}
+
+# The tree is built: constraints again, so that port budgets follow it
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+
+# The slice's own insertion, midway between its view's shortest and longest clock path
+proc view_insertion {lib_file} {
+  set text [read [open $lib_file]]
+  set total 0.0
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;.*?values\\(\"(\[^\"\]*)\"" $text all row]} {
+      error "post_cts: no $kind in $lib_file"
+    }
+    set values [split $row ,]
+    set total [expr {$total + [lindex $values [expr {[llength $values] / 2}]]}]
+  }
+  return [expr {$total / 2}]
+}
+
+proc pin_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text all early late]} {
+    error "post_cts: no arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+set insertion [view_insertion $::env(SLICE_VIEWS)/dmc_slice_slow.lib]
+set slice_pins [get_pins u_slice_*/clk]
+set register_root [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"]
+set register_root [lsearch -all -inline -not [lmap pin $register_root {get_full_name $pin}] slice_trunk_port/*]
+puts "post_cts: slice view insertion $insertion ps, register tree root $register_root"
+for {set round 0} {$round < 24} {incr round} {
+  set registers [mean_clock_arrival clk slow]
+  set slices [expr {[tcl::mathfunc::max {*}[lmap pin $slice_pins {pin_arrival $pin}]] + $insertion}]
+  set gap [expr {$slices - $registers}]
+  puts [format "post_cts: registers %.1f ps, latest slice %.1f ps, gap %.1f ps" $registers $slices $gap]
+  if {$gap > -60 && $gap < -20} {
+    break
+  }
+  if {$gap > -20} {
+    set root_pin [get_pins $register_root]
+  } else {
+    set root_pin [get_pins slice_trunk_port/A]
+  }
+  set added [insert_buffer -buffer_cell $delay_cell -load_pins $root_pin -buffer_name clock_delay -net_name clock_delay]
+  [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins -of_objects $added -filter "direction == output"]]]] setSigType CLOCK
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Slices well ahead of the latest get delay in front of their leaf buffer
+foreach pin $slice_pins {
+  set slice [lindex [split [get_full_name $pin] /] 0]
+  for {set added 0} {$added < 8} {incr added} {
+    set early_by [expr {$slices - $insertion - [pin_arrival $pin]}]
+    if {$early_by < 20} {
+      break
+    }
+    set added_cell [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins slice_trunk_leaf_$slice/A] -buffer_name clock_delay -net_name clock_delay]
+    [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins -of_objects $added_cell -filter "direction == output"]]]] setSigType CLOCK
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [format "post_cts: %s clock at %.1f ps" $slice [pin_arrival $pin]]
+}
+
+report_clock_skew
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+source $::env(TOP_FLOW_DIR)/port_hold.tcl
+pad_port_hold placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,30 @@
+# Top clock tree and routing settings for the flow scripts: the placement
+# settings, and on top of them those of the stages from the clock tree on
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+export TOP_FLOW_DIR
+
+# Clock tree: the slices' clock pins are macro sinks, balanced by the insertion
+# delay that their timing views give; timing is repaired once the constraints
+# are read again with the tree built
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 30
+# Margins for what extraction adds after global route: 15 ps of hold at the
+# fast corner. A larger setup margin sped up the cube-memory ready path, whose
+# window between setup and hold is only some 30 ps, until its hold failed.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 5
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
+
+# Routing: signals from M2, the clock from M4, both up to M7 over the slices
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
