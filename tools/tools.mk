@@ -10,6 +10,9 @@ EQUIV_EXE := eqcheck
 
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
+# Repair of a routed database on extracted parasitics, sourced by the flow's ECO stage
+export ROUTED_REPAIR_TCL := $(TOOLS_DIR)/routed_repair.tcl
+
 # Price on leaky cells in synthesis; 0.12 keeps SLVT near a fifth of the cells
 SYNTH_LEAK_PRICE ?= 0.12
 
