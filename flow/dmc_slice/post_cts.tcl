@@ -1,6 +1,6 @@
-# After the clock tree: each bank's clock pin joins the nearest leaf net of the
-# register tree, then the constraints are read again with the tree built (port
-# budgets count from the mean register arrival), and timing is repaired.
+# After the clock tree: each bank gets a clock buffer of its own beside the nearest
+# leaf buffer of the register tree, then the constraints are read again with the
+# tree built (port budgets count from the mean register arrival), and timing is repaired.
 
 set block [ord::get_db_block]
 
@@ -68,9 +68,28 @@ foreach entry $::bank_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts "post_cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName] ([expr {$best_distance / 1000.0}] um from its driver)"
+  # A bank's clock pin loads as much as a leaf's registers together, so the bank gets a
+  # buffer of its own beside the leaf's buffer, on the net that feeds that buffer.
+  set leaf_driver ""
+  foreach other $leaves {
+    if {[lindex $other 0] eq $best} {
+      set leaf_driver [lindex $other 1]
+    }
+  }
+  set feed [[$leaf_driver findITerm A] getNet]
+  set bank [$iterm getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SLICE_BANK_CLOCK_BUFFER)] [$bank getName]_clkbuf]
+  $buffer setLocation {*}[$leaf_driver getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set bank_net [odb::dbNet_create $block [$bank getName]_clk]
+  $bank_net setSigType CLOCK
+  [$buffer findITerm Y] connect $bank_net
+  $iterm connect $bank_net
+  puts "post_cts: [$bank getName]/[[$iterm getMTerm] getName] beside [$leaf_driver getName], on [$feed getName]"
 }
+global_connect
+detailed_placement
 
 # The tree is built: constraints again, so that port budgets follow it
 set ::clock_tree_built 1

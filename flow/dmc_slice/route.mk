@@ -6,6 +6,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # Clock tree: M5 wires for the estimate, banks on the register tree, and timing
 # repaired only after the constraints are read again with the tree built
 export SLICE_BANKS = 3
+export SLICE_BANK_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
