@@ -28,3 +28,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ADDITIONAL_GDS = $(SLICE_GDS)
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
+
+# Routed repair (eco.tcl): margins on the router's own extraction, which read hold at
+# the fast corner about 8 ps better than sign-off did
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 10

@@ -129,6 +129,7 @@ top-final: $(TOP_RESULTS)/6_final.gds
 
 $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
 	$(call content_stamp,$@,$(TOP_RESULTS)/3_place.odb flow/dmc_top/pre_cts.tcl flow/dmc_top/post_cts.tcl flow/dmc_top/port_hold.tcl flow/dmc_top/post_grt.tcl \
+	  flow/dmc_top/eco.tcl tools/routed_repair.tcl \
 	  flow/dmc_top/route.mk $(TOP_SDC_FILES),)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
@@ -139,6 +140,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/dmc_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(SLICE_RESULTS)/6_final.gds
 	$(TOP_ORFS_ROUTE) do-finish
