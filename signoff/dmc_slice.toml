@@ -1,4 +1,4 @@
-include = "signoff/dmc_slice.limits.toml"
+include = ["signoff/dmc_slice.limits.toml", "signoff/dmc_slice.sources.toml"]
 design = "designs/dmc_slice.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/dmc_top.limits.toml"
+include = ["signoff/dmc_top.limits.toml", "signoff/dmc_top.sources.toml"]
 design = "designs/dmc_top.json"
 
 [files]
@@ -12,6 +12,7 @@ gds = "build/flow_top/results/asap7/dmc_top/base/6_final.gds"
 name = "dmc_slice"
 lef = "build/flow_top/slice/dmc_slice.lef"
 gds = "build/flow_slice/results/asap7/dmc_slice/base/6_final.gds"
+report = "build/signoff_runs/dmc_slice.full/report.json"
 lib = { slow = "build/flow_top/slice/dmc_slice_slow.lib", typical = "build/flow_top/slice/dmc_slice_typical.lib", fast = "build/flow_top/slice/dmc_slice_fast.lib" }
 
 # Test pins are the project's own: scan_en and test_mode are static in func
