@@ -1,0 +1,19 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN dmc_slice ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 77760 114480 ) ;
+ROW ROW_0 asap7sc7p5t 2160 2160 N DO 1360 BY 408 STEP 54 270 ;
+COMPONENTS 9 ;
+    - u_bank_0 fakeram_256x128 + FIXED ( 2160 15120 ) FN ;
+    - u_bank_1 fakeram_256x128 + FIXED ( 30520 15120 ) N ;
+    - u_bank_2 fakeram_256x128 + FIXED ( 58880 15120 ) N ;
+    - u_flop_0 SDFHx1_ASAP7_75t_L + PLACED ( 2160 2160 ) N ;
+    - u_flop_1 SDFHx1_ASAP7_75t_L + PLACED ( 3510 2160 ) N ;
+    - u_inv_0 INVx1_ASAP7_75t_R + PLACED ( 2160 2430 ) FS ;
+    - u_inv_1 INVx1_ASAP7_75t_R + PLACED ( 2376 2430 ) FS ;
+    - u_inv_2 INVx1_ASAP7_75t_R + PLACED ( 2592 2430 ) FS ;
+    - u_inv_3 INVx1_ASAP7_75t_R + PLACED ( 2808 2430 ) FS ;
+END COMPONENTS
+END DESIGN
