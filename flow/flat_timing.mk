@@ -1,0 +1,93 @@
+# Flat timing of the top and its eight slices with extracted parasitics
+
+ifndef TOP_RESULTS
+include flow/dmc_top/top.mk
+endif
+
+FLAT_TIMER ?= $(PNR_EXE)
+FLAT_DIR := build/flat_timing
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+FLAT_SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
+
+FLAT_BOTH_LEVELS = FLAT_TOP=dmc_top FLAT_NETLISTS='$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)' FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_BLOCK=dmc_slice FLAT_BLOCK_SPEF=$(FLAT_SLICE_SPEF) FLAT_BLOCK_COUNT=8 FLAT_BLOCK_CLOCK=clk
+FLAT_SLICE_ALONE = FLAT_TOP=dmc_slice FLAT_NETLISTS=$(FLAT_SLICE_NETLIST) FLAT_TOP_SPEF=$(FLAT_SLICE_SPEF)
+
+# Clock gate models. With ENA or SE held at 1, OpenSTA takes the ICG cells' conditional falling
+# arc in place of their default arc, and no rising edge passes the gate, so in shift mode every
+# register behind a gate would go untimed. The copies drop that condition.
+FLAT_GATE_LIBS := $(foreach corner,SS FF,$(foreach vt,LVT RVT SLVT,$(FLAT_DIR)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(FLAT_DIR)/liberty/%.lib: $(ASAP7_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(dir $@)
+	perl -0pe 's/(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@.new
+	@if cmp -s $< $@.new; then echo "$<: no clock gate arc to mend"; rm $@.new; exit 1; fi
+	mv $@.new $@
+
+# Cells of a corner in the three thresholds, the clock gates from the copies, and the bank
+flat_libs = $(foreach lib,$(call asap7_cells,$(1)),$(if $(findstring _SEQ_,$(lib)),$(FLAT_DIR)/liberty/$(notdir $(lib)),$(lib))) \
+  $(SLICE_BANK_LIB)
+flat_kit_corner = $(if $(filter slow,$(1)),SS,FF)
+
+# One session in the background, one thread: $(call flat_session,FOLDER,MODE,CORNER,SDC,INPUTS).
+# FOLDER/status gets its exit code and run time in seconds.
+define flat_session
+mkdir -p $(1); ( start=$$SECONDS; env $(5) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(4) FLAT_OUT=$(1) \
+  FLAT_LIBS='$(call flat_libs,$(call flat_kit_corner,$(3)))' \
+  $(FLAT_TIMER) -threads 1 -no_init -exit flow/flat_timing.tcl > $(1)/session.log 2>&1; \
+  echo $$? $$((SECONDS - start)) > $(1)/status ) &
+endef
+
+# A line a session into SUMMARY, then the table: $(call flat_summary,SUMMARY,FOLDERS)
+# flat_passed fails unless every session of FOLDERS ended with 0.
+define flat_summary
+{ printf '%-12s %-6s %-5s %9s %11s %9s %11s %5s  %s\n' session mode corner setup "setup TNS" hold "hold TNS" s result; \
+  for folder in $(2); do \
+    read code seconds < $$folder/status; \
+    figures=$$(cat $$folder/figures.txt 2>/dev/null || echo "- - - - - -"); \
+    result=passed; \
+    if [ $$code != 0 ]; then \
+      result=$$(sed -n 's/^flat timing: //p' $$folder/session.log | tail -1); \
+      result="failed: $${result:-exit $$code, see $$folder/session.log}"; \
+    fi; \
+    printf '%-12s %-6s %-5s %9s %11s %9s %11s %5s  %s\n' $$(basename $$folder) $$figures $$seconds "$$result"; \
+  done; } > $(1); \
+cat $(1)
+endef
+
+flat_passed = cat $(addsuffix /status,$(1)) | awk '$$1 != 0 { bad = 1 } END { exit bad || NR != $(words $(1)) }'
+
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner)))
+
+.PHONY: flat-timing flat-timing-selftest
+
+# Both modes at both corners side by side. The kit has one extraction corner, so the slow corner
+# reads the one SPEF as its max RC and the fast corner as its min RC.
+flat-timing: $(FLAT_GATE_LIBS)
+	@rm -rf $(FLAT_SESSIONS) $(FLAT_DIR)/summary.txt
+	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_session,$(FLAT_DIR)/$(mode)_$(corner),$(mode),$(corner),constraints/dmc_top/$(mode).sdc,$(FLAT_BOTH_LEVELS)))) wait
+	@$(call flat_summary,$(FLAT_DIR)/summary.txt,$(FLAT_SESSIONS))
+	@$(call flat_passed,$(FLAT_SESSIONS))
+
+# The check on the slice alone, as built, with the clock tightened to 800 ps, and with its SPEF missing.
+# Only the first may pass.
+FLAT_TEST_DIR := $(FLAT_DIR)/selftest
+FLAT_TEST_CASES := as_built tight_clock missing_spef
+
+flat-timing-selftest: $(FLAT_GATE_LIBS)
+	@rm -rf $(FLAT_TEST_DIR)
+	@$(call flat_session,$(FLAT_TEST_DIR)/as_built,func,slow,constraints/dmc_slice/func.sdc,$(FLAT_SLICE_ALONE)) \
+	  $(call flat_session,$(FLAT_TEST_DIR)/tight_clock,func,slow,tests/cases/flat_timing/func_tight.sdc,$(FLAT_SLICE_ALONE)) \
+	  $(call flat_session,$(FLAT_TEST_DIR)/missing_spef,func,fast,constraints/dmc_slice/func.sdc,\
+	    $(FLAT_SLICE_ALONE) FLAT_TOP_SPEF=$(FLAT_TEST_DIR)/no_such.spef) wait
+	@$(call flat_summary,$(FLAT_TEST_DIR)/summary.txt,$(addprefix $(FLAT_TEST_DIR)/,$(FLAT_TEST_CASES)))
+	@$(call flat_passed,$(FLAT_TEST_DIR)/as_built)
+	@grep -q 'setup slack -' $(FLAT_TEST_DIR)/tight_clock/session.log
+	@grep -q 'missing input .*no_such.spef' $(FLAT_TEST_DIR)/missing_spef/session.log
+	@echo "flat timing self-test passed: the tight clock and the missing SPEF both failed"
