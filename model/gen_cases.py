@@ -20,6 +20,7 @@ HYP_BASE = (-4 * HYP_STEP) % 65536
 DOP_SCALE = 21
 RESIDUAL = 300
 NOISE = 150
+ROUNDING_LIMIT = 8
 
 
 class Case:
@@ -277,7 +278,202 @@ def tie_long():
     return tie_case("tie_long", 1109, 2000, "separations under 2000 units, hypotheses in close contest")
 
 
-CASES = [stagger, fracslot, extreme, lastbeat, zero, reserved, tie_short, tie_middle, tie_long]
+def rounding_rate(limit):
+    """Odd phase rate with the shortest separations whose theta products lie just under and just over a
+    table rounding point, within `limit` units of the product."""
+    best = None
+    for rate in range(1, 32768, 2):
+        inverse = pow(rate, -1, 65536)
+        below = min(((32768 - e) * inverse) % 65536 for e in range(1, limit + 1))
+        above = min(((32768 + e) * inverse) % 65536 for e in range(1, limit + 1))
+        if best is None or max(below, above) < max(best[1:]):
+            best = (rate, below, above)
+    return best
+
+
+def rounding():
+    """Every winning lane sees theta products a few units from a table rounding point.
+
+    The hypothesis step and the Doppler scale cancel, so that in the cell of Doppler bin 8 + h lane h has
+    the same rate, and two chains of transmitters give separations that put half the pair products just
+    under a rounding point and half just over it. A phase error of a few units in the product then moves
+    the twiddle of the winning lane by one step, and the short separations make the refined velocity
+    show it.
+    """
+    rng = random.Random(1110)
+    rate, below, above = rounding_rate(ROUNDING_LIMIT)
+    order = list(range(model.TRANSMITTERS))
+    rng.shuffle(order)
+    chain_below, chain_above = order[:9], order[9:18]
+    slots = [rng.randrange(32768) for _ in range(model.TRANSMITTERS)]
+    start = 32767 - 8 * above - rng.randrange(4000)
+    for k in range(9):
+        slots[chain_below[k]] = k * below
+        slots[chain_above[k]] = start + k * above
+    pairs = []
+    for k in range(8):
+        for chain in (chain_below, chain_above):
+            rx = rng.randrange(32)
+            early, late = 32 * chain[k] + rx, 32 * chain[k + 1] + rx
+            pairs.append((late, early) if len(pairs) % 2 else (early, late))
+    step = 8192
+    config = build_config(slots, pairs, rate, step, 65536 - step)
+    case = Case("rounding", "theta products of every winning lane within 8 units of a rounding point",
+                config, 0x200000, (30, 31), (8, 15))
+    for tag in case.tags():
+        velocity = model.signed16(rate) + rng.choice((-1, 1)) * rng.uniform(100, 400)
+        case.cells.append((tag, target_cell(rng, slots, velocity, rng.uniform(7000, 9000), NOISE / 3)))
+        case.truth.append(None)
+    return case
+
+
+# Floor edges
+
+def bezout(a, b):
+    """Returns (x, y) with a*x + b*y == gcd(a, b)."""
+    if b == 0:
+        return (1 if a > 0 else -1), 0
+    x, y = bezout(b, a % b)
+    return y, x - (a // b) * y
+
+
+def late_for_product(early, product):
+    """Late sample whose product with `early` is exactly `product` after the shift by 16."""
+    er, ei = early
+    norm = er * er + ei * ei
+    pr, pi = product
+    centre_r = ((2 * pr + 1) * er - (2 * pi + 1) * ei) * 32768 / norm
+    centre_i = ((2 * pi + 1) * er + (2 * pr + 1) * ei) * 32768 / norm
+    for dr in (0, -1, 1, -2, 2):
+        for di in (0, -1, 1, -2, 2):
+            late = (round(centre_r) + dr, round(centre_i) + di)
+            if model.pair_product(late, early) == product:
+                return late
+    raise ValueError(f"no late sample for product {product} with early sample {early}")
+
+
+def late_on_edge(early, ideal, imaginary, value):
+    """Late sample nearest `ideal` whose real or imaginary product sum before the shift is `value`."""
+    er, ei = early
+    if imaginary:
+        # Li*er - Lr*ei = value, stepping along (er, ei)
+        x, y = bezout(er, -ei)
+        base = (value * y, value * x)
+        step = (er, ei)
+    else:
+        # Lr*er + Li*ei = value, stepping along (ei, -er)
+        x, y = bezout(er, ei)
+        base = (value * x, value * y)
+        step = (ei, -er)
+    k = round(((ideal[0] - base[0]) * step[0] + (ideal[1] - base[1]) * step[1]) / (step[0] ** 2 + step[1] ** 2))
+    return base[0] + k * step[0], base[1] + k * step[1]
+
+
+def edge_cell(rng, config, tag, winner):
+    """Pair products in which the winning lane sees one common residual angle, each pair on an edge.
+
+    Pairs 1, 5, 9 and 13 put the winning lane's imaginary term exactly on a multiple of 2**(W-1), and
+    pairs 3, 7, 11 and 15 its real term one step below the next, so that a term error of one unit moves
+    the sum. The other pairs, and a term pair whose twiddle admits no such product nearby, put the
+    imaginary product one below a multiple of 2**16 or the real product on one, so that a product error
+    of one unit moves pr or pi.
+    """
+    width = model.DEFAULT_WIDTH
+    half = 1 << (width - 1)
+    phi = model.hypothesis_phases(config, tag & 0x7F)[winner]
+    residual = rng.uniform(-1500, 1500)
+    channels = [(rng.randrange(-8000, 8000), rng.randrange(-8000, 8000)) for _ in range(model.CHANNELS)]
+    for p in range(model.PAIRS):
+        late_element, early_element, delta = model.orient(config, *model.pair_elements(config, p))
+        theta = model.scaled_phase(phi, delta)
+        c, s = model.cos_sin(theta, width)
+        angle = 2 * math.pi * (theta + residual) / 65536
+        magnitude = rng.uniform(140, 160)
+        ideal = (magnitude * math.cos(angle), magnitude * math.sin(angle))
+        while True:
+            early = (rng.randrange(320, 360) * rng.choice((-1, 1)), rng.randrange(320, 360) * rng.choice((-1, 1)))
+            if math.gcd(*early) == 1:
+                break
+        norm = early[0] ** 2 + early[1] ** 2
+        ideal_late = ((ideal[0] * early[0] - ideal[1] * early[1]) * 65536 / norm,
+                      (ideal[1] * early[0] + ideal[0] * early[1]) * 65536 / norm)
+        late = None
+        if p % 2 == 1:
+            want = 0 if p % 4 == 1 else half - math.gcd(c, s, half)
+            best = None
+            for pr in range(round(ideal[0]) - 16, round(ideal[0]) + 17):
+                for pi in range(round(ideal[1]) - 16, round(ideal[1]) + 17):
+                    term = pi * c - pr * s if p % 4 == 1 else pr * c + pi * s
+                    if term % half == want:
+                        distance = (pr - ideal[0]) ** 2 + (pi - ideal[1]) ** 2
+                        if best is None or distance < best[0]:
+                            best = (distance, (pr, pi))
+            if best is not None:
+                late = late_for_product(early, best[1])
+        if late is None and p % 4 < 2:
+            late = late_on_edge(early, ideal_late, True, 65536 * (round(ideal[1]) + 1) - 1)
+        elif late is None:
+            late = late_on_edge(early, ideal_late, False, 65536 * round(ideal[0]))
+        channels[late_element] = late
+        channels[early_element] = early
+    return model.channels_to_beats(channels)
+
+
+def edge_kinds(config, tag, beats, winner):
+    """The edges that each pair of a cell sits on, as in edge_cell."""
+    width = model.DEFAULT_WIDTH
+    half = 1 << (width - 1)
+    channels = model.beats_to_channels(beats)
+    phi = model.hypothesis_phases(config, tag & 0x7F)[winner]
+    kinds = []
+    for p in range(model.PAIRS):
+        late_element, early_element, delta = model.orient(config, *model.pair_elements(config, p))
+        (lr, li), (er, ei) = channels[late_element], channels[early_element]
+        pr, pi = model.pair_product((lr, li), (er, ei))
+        c, s = model.cos_sin(model.scaled_phase(phi, delta), width)
+        on = set()
+        if (li * er - lr * ei) % 65536 == 65535:
+            on.add("imaginary product")
+        if (lr * er + li * ei) % 65536 == 0:
+            on.add("real product")
+        if p % 4 == 1 and (pi * c - pr * s) % half == 0:
+            on.add("imaginary term")
+        if p % 4 == 3 and (pr * c + pi * s) % half == half - math.gcd(c, s, half):
+            on.add("real term")
+        kinds.append(on)
+    return kinds
+
+
+def edges():
+    """Every pair on a floor edge of the pair product or of the winning lane's term.
+
+    The 18 cells form two rows of nine, so that a top run of the case moves the dealing by two slices and
+    four runs in a row show every hypothesis winning in every slice.
+    """
+    rng = random.Random(1111)
+    slots = clustered_slots(rng, 2000)
+    chosen = short_pairs(rng, slots)
+    receivers = rng.sample(range(24), model.PAIRS - 1) + [rng.randrange(24, 32)]
+    pairs = []
+    for p, (a, b) in enumerate(chosen):
+        rx = receivers[p]
+        pairs.append((32 * (a // 32) + rx, 32 * (b // 32) + rx))
+    config = build_config(slots, pairs, rng.randrange(65536), 8192, 2 * rng.randrange(4096) + 1)
+    case = Case("edges", "every pair product or winning term on a floor edge, 18 cells for the dealing",
+                config, 0x180000, (200, 201), (60, 68))
+    for n, tag in enumerate(case.tags()):
+        winner = (n + n // 8) % model.HYPOTHESES
+        for _ in range(100):
+            beats = edge_cell(rng, config, tag, winner)
+            if model.process_cell(config, tag, beats)[2]["winner"] == winner:
+                break
+        case.cells.append((tag, beats))
+        case.truth.append(winner)
+    return case
+
+
+CASES = [stagger, fracslot, extreme, lastbeat, zero, reserved, tie_short, tie_middle, tie_long, rounding,
+         edges]
 
 
 # Checks that make each case meaningful
@@ -291,6 +487,20 @@ def score_targets(case, results):
             right += 1
             errors.append(abs(model.signed16(details["velocity"] - round(velocity))))
     return right, errors
+
+
+def velocity_with_product_error(details, error):
+    """Refined velocity of the winning lane when each of its theta products is off by `error` units."""
+    rate = model.signed16(details["phi_w"])
+    total_real = 0
+    total_imag = 0
+    for pair in details["pairs"]:
+        phase = ((rate * pair["delta"] + error) >> 10) % 65536
+        sr, si = model.rotate_product(pair["product"], model.cos_sin(phase))
+        total_real = model.signed(total_real + sr, 24)
+        total_imag = model.signed(total_imag + si, 24)
+    residual = model.signed16(model.cordic(total_real, total_imag))
+    return model.refine(details["phi_w"], residual, details["separation"])
 
 
 def check_case(case, results):
@@ -327,6 +537,27 @@ def check_case(case, results):
             close += scores[0] - scores[1] <= max(4, abs(scores[0]) // 100)
         lines.append(f"D {separation}, winners " + " ".join(str(w) for w in winners) +
                      f", {close} cells with the best two scores within 1%")
+    if case.name == "rounding":
+        for (tag, _), (_, _, details) in zip(case.cells, results):
+            assert details["winner"] == (tag & 0x7F) - 8, f"rounding: cell {tag:#06x} won by {details['winner']}"
+            rate = model.signed16(details["phi_w"])
+            distances = [(rate * pair["delta"] + 32768) % 65536 for pair in details["pairs"]]
+            assert all(0 < d <= ROUNDING_LIMIT or 65536 - ROUNDING_LIMIT <= d for d in distances)
+            for error in (-ROUNDING_LIMIT, ROUNDING_LIMIT):
+                assert velocity_with_product_error(details, error) != details["velocity"], \
+                    f"rounding: cell {tag:#06x} does not show a product error of {error}"
+        lines.append(f"rate {results[0][2]['phi_w']}, D {results[0][2]['separation']}, every velocity moves "
+                     f"with a product error of {ROUNDING_LIMIT} units either way")
+    if case.name == "edges":
+        terms = 0
+        for (tag, beats), winner, (_, _, details) in zip(case.cells, case.truth, results):
+            assert details["winner"] == winner, f"edges: cell {tag:#06x} won by {details['winner']}, not {winner}"
+            kinds = edge_kinds(case.config, tag, beats, winner)
+            assert all(kinds), f"edges: cell {tag:#06x} has a pair off its edge"
+            terms += sum(1 for on in kinds if on & {"imaginary term", "real term"})
+        scores = [abs(details["score_real"][details["winner"]]) for _, _, details in results]
+        lines.append(f"D {results[0][2]['separation']}, winning scores {min(scores)} to {max(scores)}, "
+                     f"every pair on an edge, {terms} of {16 * count} on a term edge")
     if case.name == "lastbeat":
         pairs = results[0][2]["pairs"]
         assert all(p["a"] // model.LANES == model.BEATS - 1 and p["b"] // model.LANES == model.BEATS - 1 for p in pairs)
@@ -392,6 +623,9 @@ Run order is range bin outer and Doppler bin inner, and the tag is
 ``CUBE_BASE + 96*(128*r + d)`` modulo ``2**24``.
 
 {table}
+
+Folders without a ``config.hex``, such as ``checks``, hold inputs of the
+project's other scripts. The generator neither writes nor compares them.
 """
 
 
@@ -419,7 +653,11 @@ def compare(expected, actual):
     differences = []
     comparison = filecmp.dircmp(expected, actual)
     for name in comparison.left_only:
-        differences.append(f"extra: {pathlib.Path(expected, name)}")
+        # Folders of other checks' inputs share tests/cases; only a folder with a case's files is ours.
+        path = pathlib.Path(expected, name)
+        if path.is_dir() and not (path / "config.hex").exists():
+            continue
+        differences.append(f"extra: {path}")
     for name in comparison.right_only:
         differences.append(f"missing: {pathlib.Path(expected, name)}")
     for name in comparison.common_files:
