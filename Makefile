@@ -5,16 +5,25 @@ THREADS ?= 8
 
 include flow/flow.mk
 include flow/dmc_top/top.mk
+include flow/flat_timing.mk
+include flow/checks/checks.mk
+include tests/scan/scan.mk
 
 # The top is not placed in CI: its early run reads the synthesized netlist.
 TOP_EARLY_INPUT := $(TOP_NETLIST)
 
 SIGNOFF_OUT := build/signoff_runs
 
-.PHONY: test model bench-slice bench-top four-state early-slice early-top pictures
+.PHONY: test model bench-slice bench-top four-state early-slice early-top pictures selftests signoff \
+  signoff-slice signoff-top own-checks sources-check
 
 # Everything CI runs, in order
-test: model bench-slice bench-top four-state slice-gpl slice-check slice-equiv early-slice early-top
+test: model bench-slice bench-top four-state selftests slice-gpl slice-check slice-equiv early-slice early-top
+
+# The project's own checks, each on small bad inputs that it must reject, and the
+# flat timing check on the routed slice
+selftests: slice-final
+	$(MAKE) --no-print-directory checks-selftest scan-shift-selftest flat-timing-selftest
 
 # Reference model and the bench's cases
 model:
@@ -24,10 +33,10 @@ model:
 
 # Benches, coverage and mutants through the sign-off command
 bench-slice:
-	signoff run signoff/dmc_slice.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/dmc_slice.bench
+	signoff run signoff/dmc_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/dmc_slice.bench
 
 bench-top:
-	signoff run signoff/dmc_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/dmc_top.bench
+	signoff run signoff/dmc_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/dmc_top.bench
 
 # No control output unknown after reset, from an unknown start
 four-state:
@@ -46,11 +55,49 @@ early-top: slice-place
 # Layout pictures for the documents (committed, made by flow/picture.py)
 PICTURE_LEFS = $(SYNTH_TECH_LEF) $(SYNTH_LEF_FILES)
 
-pictures: $(SLICE_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
+pictures: $(SLICE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 	mkdir -p doc/images
 	PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_LAYERS='M1 M4 M5' PICTURE_SIZE=300x450 \
-	  PICTURE_DEF=$(SLICE_RESULTS)/3_place.def PICTURE_PNG=$(abspath doc/images/dmc_slice_placed.png) \
+	  PICTURE_DEF=$(SLICE_RESULTS)/6_final.def PICTURE_PNG=$(abspath doc/images/dmc_slice_routed.png) \
 	  klayout -zz -r flow/picture.py
-	PICTURE_LEFS='$(PICTURE_LEFS) $(SLICE_VIEWS)/dmc_slice.lef' PICTURE_LAYERS='M1 M5' PICTURE_SIZE=600x450 \
-	  PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_PNG=$(abspath doc/images/dmc_top_placed.png) \
+	PICTURE_LEFS='$(PICTURE_LEFS) $(SLICE_VIEWS)/dmc_slice.lef' PICTURE_LAYERS='M1 M6 M7' PICTURE_SIZE=600x450 \
+	  PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_PNG=$(abspath doc/images/dmc_top_routed.png) \
 	  klayout -zz -r flow/picture.py
+
+# Both levels from a clean checkout to GDS, the whole sign-off of each, and the
+# project's own checks of what the sign-off command does not judge. The slice's
+# views come from its routed database, so the top is made in a fresh make.
+signoff: slice-final slice-def
+	$(MAKE) --no-print-directory top-final top-def sources-check
+	$(MAKE) --no-print-directory signoff-slice
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory own-checks
+
+signoff-slice: slice-final slice-def
+	signoff run signoff/dmc_slice.toml -j $(THREADS) --out $(SIGNOFF_OUT)/dmc_slice.full
+
+signoff-top: top-final top-def
+	signoff run signoff/dmc_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/dmc_top.full
+
+# The supplies' feed points (bumps at the top, the top's landings on the slice's straps)
+# follow from the top's grid. They are committed files, and must equal those of this layout.
+SOURCES_DIR := build/sources
+
+sources-check: $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(SOURCES_DIR)
+	python3 flow/dmc_top/slice_sources.py --def $(TOP_RESULTS)/6_final.def --slice-lef $(SLICE_VIEWS)/dmc_slice.lef \
+	  --out $(SOURCES_DIR)/dmc_slice.sources.toml
+	python3 flow/dmc_top/bump_sources.py --def $(TOP_RESULTS)/6_final.def --out $(SOURCES_DIR)/dmc_top.sources.toml
+	@for level in dmc_slice dmc_top; do \
+	  cmp -s $(SOURCES_DIR)/$$level.sources.toml signoff/$$level.sources.toml || \
+	    { echo "signoff/$$level.sources.toml differs from this layout's: copy $(SOURCES_DIR)/$$level.sources.toml"; exit 1; }; \
+	done
+
+# Every check runs, and the target fails if any of them failed
+OWN_CHECKS := flat-timing check-slvt check-outline check-channels check-ir-sum scan-shift-slice scan-shift-top four-state
+
+own-checks:
+	@failed=; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
