@@ -13,14 +13,14 @@ def lef_straps(lef_path):
         words = line.split()
         if words[:1] == ["PIN"]:
             net = words[1] if words[1] in straps else None
+        elif words[:1] == ["OBS"] or (words[:1] == ["END"] and words[1:2] == [net]):
+            net = None
         elif words[:1] == ["LAYER"]:
             layer = words[1]
         elif words[:1] == ["RECT"] and net and layer == "M5":
             x0, y0, x1, y1 = map(float, words[1:5])
             if y1 - y0 > 10:
                 straps[net].append(((x0 + x1) / 2, y0, y1))
-        elif words[:1] == ["SIZE"] and net is None:
-            pass
     return straps
 
 
