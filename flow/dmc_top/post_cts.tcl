@@ -76,6 +76,19 @@ foreach side {west east} columns [list [lrange $xs 0 $half_count-1] [lrange $xs 
   }
 }
 global_connect
+
+# Resets: the port buffering leaves out inputs without a port delay, and every
+# switching port wants a buffer of its own
+foreach port {rst_n presetn} {
+  set loads [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
+  if {[llength $loads] != 1 || ![string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
+    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets -of_objects [get_ports $port]] \
+      -buffer_name ${port}_input -net_name ${port}_input]
+    set_dont_touch $buffer
+    puts "post_cts: buffer behind $port"
+  }
+}
+global_connect
 detailed_placement
 
 # Trunk wires at twice the width and spacing: the trunk is long, and its wire

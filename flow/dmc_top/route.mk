@@ -29,7 +29,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ADDITIONAL_GDS = $(SLICE_GDS)
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
 
-# Routed repair (eco.tcl): margins on the router's own extraction, which read hold at
-# the fast corner about 8 ps better than sign-off did
-export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 10
+# Routed repair (eco.tcl): margins on the router's own extraction, which read setup on the
+# long nets out of the slices up to 40 ps better and hold at
+# the fast corner about 8 ps better than sign-off did (16 ps after the nets were widened)
+export ECO_SETUP_MARGIN = 30
+export ECO_HOLD_MARGIN = 18
+export ECO_WIDE_SLEW = 290

@@ -140,9 +140,18 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/dmc_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+
+# ECO: sign-off's timing of the routed layout gives the parasitics on which eco.tcl picks
+# the nets to widen; the ECO starts again from the routed database with its fillers.
+# The timing run ends in FAIL while misses remain, so only its parasitics are required.
+TOP_PRE_ECO := $(TOP_WORK)/pre_eco
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(SLICE_RESULTS)/6_final.gds
+	$(TOP_ORFS_ROUTE) do-5_route do-5_route.sdc do-finish
+	signoff run signoff/dmc_top.toml --only slack,electrical -j $(TOP_THREADS) --out $(TOP_PRE_ECO) > $(TOP_WORK)/pre_eco.log 2>&1 || true
+	@test -s $(TOP_PRE_ECO)/parasitics/SS.spef || { tail -20 $(TOP_WORK)/pre_eco.log; exit 1; }
+	@grep -E '^(PASS|FAIL|ERROR)' $(TOP_WORK)/pre_eco.log
+	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/dmc_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ECO_SPEF=$(TOP_PRE_ECO)/parasitics/SS.spef
 	$(TOP_ORFS_ROUTE) do-finish
 	$(TOP_ORFS_ROUTE) do-gds
 
