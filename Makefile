@@ -93,11 +93,16 @@ sources-check: $(TOP_RESULTS)/6_final.gds
 	    { echo "signoff/$$level.sources.toml differs from this layout's: copy $(SOURCES_DIR)/$$level.sources.toml"; exit 1; }; \
 	done
 
-# Every check runs, and the target fails if any of them failed
+# Every check runs, and the target fails if any of them failed. Flat timing reads the
+# parasitics that the sign-off runs extracted (one RC set serves every corner).
+OWN_CHECK_INPUTS = FLAT_TOP_SPEF=$(SIGNOFF_OUT)/dmc_top.full/parasitics/SS.spef \
+  FLAT_SLICE_SPEF=$(SIGNOFF_OUT)/dmc_slice.full/parasitics/SS.spef \
+  SLICE_REPORT=$(SIGNOFF_OUT)/dmc_slice.full/report.json TOP_REPORT=$(SIGNOFF_OUT)/dmc_top.full/report.json
+
 OWN_CHECKS := flat-timing check-slvt check-outline check-channels check-ir-sum scan-shift-slice scan-shift-top four-state
 
 own-checks:
 	@failed=; for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_INPUTS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
