@@ -95,16 +95,19 @@ First review
        drop along a strap between the top's landings.
      - The top lands on the slice's straps every 20 um or closer, and the
        slice's analysis is fed only there.
-     - Slice and top sign-off ``ir`` with those sources, and the sum of
-       the two levels (first full pass).
+     - Slice and top sign-off ``ir`` with those sources (``dmc_slice.full``
+       0.44% from 250 VDD and 260 VSS landings, ``dmc_top.full`` 1.57%),
+       and ``make check-ir-sum`` on the two reports.
    * - R10
      - medium
      - A flow that sets ``test_mode`` times no clock through the gates, so
        shift paths through gated registers get no hold repair.
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free;
        only the sign-off mode files set them.
-     - Sign-off ``slack`` in mode ``shift`` at the fast corner, both levels
-       (first full pass).
+     - Sign-off ``slack`` in mode ``shift`` at the fast corner, both levels:
+       +11.3 ps in ``dmc_slice.full``; in ``dmc_top.full`` -3.9 ps on the
+       cube-memory inputs, the same paths as in ``func`` (open in
+       ``signoff/pending``).
    * - R11
      - medium
      - The slice ceiling of 52,000 cells fills 76% of an outline sized for

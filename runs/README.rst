@@ -21,4 +21,18 @@ slice-0, slice-1, explore-1 and top-1 ran on the RTL of commit bc2b7c1
 (``TWIDDLE_WIDTH`` 10, pipelined paths). Top WNS is for the ``func`` view
 (``scan_en`` and ``test_mode`` at 0, as the sign-off mode holds them).
 
-The benches and mutants are recorded in 2026-12-24-bench-and-mutants.rst.
+The benches and mutants are recorded in 2026-12-24-bench-and-mutants.rst,
+and the tests that caught the surviving mutants in
+2026-12-24-mutant-survivors.rst.
+
+Routed runs are judged by the whole sign-off: setup at SS and hold at the
+worst corner, on extracted parasitics with the tree built.
+
+=============== ============ ========== ========== ========== ===== ============ =====================================
+Run             Verdict      Setup (ps) Hold (ps)  IR drop    DRC   Area (um2)   Record
+=============== ============ ========== ========== ========== ===== ============ =====================================
+dmc_slice.full  PASS         +25.7      +11.3      0.44%      0     9,861        2026-12-24-first-routed-pass.rst
+dmc_top.full    FAIL         -5.2       -3.9       1.58%      3     5,838        2026-12-24-first-routed-pass.rst
+=============== ============ ========== ========== ========== ===== ============ =====================================
+
+Both ran on commit fd17704 (RTL of 90396f6).
