@@ -42,8 +42,8 @@ Port                  Dir   Width  Meaning
 ``apb_pslverr``       out   1      access refused
 ``scan_en``           in    1      scan shift enable
 ``test_mode``         in    1      test mode: clock gates open, resets held
-``scan_in``           in    73     chain inputs
-``scan_out``          out   73     chain outputs
+``scan_in``           in    89     chain inputs
+``scan_out``          out   89     chain outputs
 ===================== ===== ====== =============================================
 
 Cube-memory port
@@ -202,8 +202,8 @@ Port            Dir   Width  Meaning
 ``cfg_data``    in    16     configuration data
 ``scan_en``     in    1      scan shift enable
 ``test_mode``   in    1      test mode
-``scan_in``     in    8      chain inputs
-``scan_out``    out   8      chain outputs
+``scan_in``     in    10     chain inputs
+``scan_out``    out   10     chain outputs
 =============== ===== ====== ==================================================
 
 The slice registers ``rst_n`` at the pin and acts two cycles behind it,
@@ -223,6 +223,6 @@ Records leave ``rec_*`` in the order in which the cells arrived.
 Scan ports of the top
 ~~~~~~~~~~~~~~~~~~~~~
 
-``scan_in[8*i + j]`` and ``scan_out[8*i + j]`` are chain ``j`` of slice ``i``
-for ``i`` = 0 to 7. Bits 64 to 67 are the top's ``clk`` chains and bits 68 to
-72 its ``pclk`` chains, so that no chain holds more than 1,000 flip-flops. Outside shift mode ``scan_out`` is undefined.
+``scan_in[10*i + j]`` and ``scan_out[10*i + j]`` are chain ``j`` of slice ``i``
+for ``i`` = 0 to 7 and ``j`` = 0 to 9. Bits 80 to 83 are the top's ``clk`` chains and bits 84 to
+88 its ``pclk`` chains, so that no chain holds more than 1,000 flip-flops. Outside shift mode ``scan_out`` is undefined.

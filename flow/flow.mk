@@ -66,7 +66,7 @@ slice-timing: $(SLICE_WORK)/reports/placed_timing.rpt
 slice-equiv: $(SLICE_WORK)/equiv/passed
 slice-check: $(SLICE_RESULTS)/3_place.def $(SLICE_RESULTS)/2_floorplan.def
 	python3 flow/check_floorplan.py --floorplan $(SLICE_RESULTS)/2_floorplan.def \
-	  --placed $(SLICE_RESULTS)/3_place.def --config $(SLICE_CONFIG) --lef $(SYNTH_LEF_FILES) --chains 8
+	  --placed $(SLICE_RESULTS)/3_place.def --config $(SLICE_CONFIG) --lef $(SYNTH_LEF_FILES) --chains $(SCAN_CHAINS)
 
 # Synthesis
 $(SLICE_STAMPS)/synth: FORCE

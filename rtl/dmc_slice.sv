@@ -27,9 +27,9 @@ module dmc_slice
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]             scan_in,
+  input  logic [9:0]             scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [7:0]             scan_out
+  output logic [9:0]             scan_out
 );
 
   // Configuration

@@ -30,9 +30,9 @@ module dmc_top (
   input  logic         scan_en,
   input  logic         test_mode,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [72:0]  scan_in,
+  input  logic [88:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [72:0]  scan_out
+  output logic [88:0]  scan_out
 );
 
   // Resets
@@ -247,8 +247,8 @@ module dmc_top (
     .cfg_data(row_cfg_data[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[7:0]),
-    .scan_out(scan_out[7:0])
+    .scan_in(scan_in[9:0]),
+    .scan_out(scan_out[9:0])
   );
 
   dmc_slice u_slice_1 (
@@ -271,8 +271,8 @@ module dmc_top (
     .cfg_data(row_cfg_data[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[15:8]),
-    .scan_out(scan_out[15:8])
+    .scan_in(scan_in[19:10]),
+    .scan_out(scan_out[19:10])
   );
 
   dmc_slice u_slice_2 (
@@ -295,8 +295,8 @@ module dmc_top (
     .cfg_data(row_cfg_data[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[23:16]),
-    .scan_out(scan_out[23:16])
+    .scan_in(scan_in[29:20]),
+    .scan_out(scan_out[29:20])
   );
 
   dmc_slice u_slice_3 (
@@ -319,8 +319,8 @@ module dmc_top (
     .cfg_data(row_cfg_data[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[31:24]),
-    .scan_out(scan_out[31:24])
+    .scan_in(scan_in[39:30]),
+    .scan_out(scan_out[39:30])
   );
 
   dmc_slice u_slice_4 (
@@ -343,8 +343,8 @@ module dmc_top (
     .cfg_data(row_cfg_data[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[39:32]),
-    .scan_out(scan_out[39:32])
+    .scan_in(scan_in[49:40]),
+    .scan_out(scan_out[49:40])
   );
 
   dmc_slice u_slice_5 (
@@ -367,8 +367,8 @@ module dmc_top (
     .cfg_data(row_cfg_data[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[47:40]),
-    .scan_out(scan_out[47:40])
+    .scan_in(scan_in[59:50]),
+    .scan_out(scan_out[59:50])
   );
 
   dmc_slice u_slice_6 (
@@ -391,8 +391,8 @@ module dmc_top (
     .cfg_data(row_cfg_data[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[55:48]),
-    .scan_out(scan_out[55:48])
+    .scan_in(scan_in[69:60]),
+    .scan_out(scan_out[69:60])
   );
 
   dmc_slice u_slice_7 (
@@ -415,13 +415,13 @@ module dmc_top (
     .cfg_data(row_cfg_data[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[63:56]),
-    .scan_out(scan_out[63:56])
+    .scan_in(scan_in[79:70]),
+    .scan_out(scan_out[79:70])
   );
 
-  // The top's own chains are stitched in layout: four clk chains on bits 64 to 67 and five pclk
-  // chains on bits 68 to 72.
-  assign scan_out[72:64] = '0;
+  // The top's own chains are stitched in layout: four clk chains on bits 80 to 83 and five pclk
+  // chains on bits 84 to 88.
+  assign scan_out[88:80] = '0;
 
   // Gathers
   out_gather u_out_gather (

@@ -37,12 +37,12 @@ set_input_delay {*}$outside_pclk -min 0 $apb_inputs
 set_output_delay {*}$outside_pclk -max 4000 $apb_outputs
 set_output_delay {*}$outside_pclk -min 0 $apb_outputs
 
-# Test pins: chains 0 to 67 run on clk and 68 to 72 on pclk
+# Test pins: chains 0 to 83 run on clk (ten from each slice, then the top's four) and 84 to 88 on pclk
 # Chains only shift at 100 MHz, and in func mode the chain ends carry no data,
 # so every scan pin gets a tenth of its clock's period outside the top.
 set clk_scan_in {}
 set clk_scan_out {}
-for {set bit 0} {$bit < 68} {incr bit} {
+for {set bit 0} {$bit < 84} {incr bit} {
   lappend clk_scan_in "scan_in\[$bit\]"
   lappend clk_scan_out "scan_out\[$bit\]"
 }
@@ -52,8 +52,8 @@ set_input_delay {*}$outside_clk -min 0 [get_ports $clk_scan_in]
 set_output_delay {*}$outside_clk -max $clk_test_budget [get_ports $clk_scan_out]
 set_output_delay {*}$outside_clk -min 0 [get_ports $clk_scan_out]
 
-set pclk_scan_in [get_ports {scan_in[68] scan_in[69] scan_in[70] scan_in[71] scan_in[72]}]
-set pclk_scan_out [get_ports {scan_out[68] scan_out[69] scan_out[70] scan_out[71] scan_out[72]}]
+set pclk_scan_in [get_ports {scan_in[84] scan_in[85] scan_in[86] scan_in[87] scan_in[88]}]
+set pclk_scan_out [get_ports {scan_out[84] scan_out[85] scan_out[86] scan_out[87] scan_out[88]}]
 set pclk_test_budget [expr {0.1 * $pclk_period}]
 set_input_delay {*}$outside_pclk -max $pclk_test_budget $pclk_scan_in
 set_input_delay {*}$outside_pclk -min 0 $pclk_scan_in

@@ -50,4 +50,4 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/check_place.tcl
-export SCAN_CHAINS = 8
+export SCAN_CHAINS = 10

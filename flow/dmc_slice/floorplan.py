@@ -165,7 +165,7 @@ def main():
     south = ["out_valid", "out_ready", "out_last"] + bus("out_data", 256)
     west = (["clk", "rst_n", "in_credit", "cfg_valid"] + bus("cfg_addr", 8) + bus("cfg_data", 16)
             + ["rec_valid", "rec_ready"] + bus("rec_data", 64)
-            + ["scan_en", "test_mode"] + bus("scan_in", 8) + bus("scan_out", 8))
+            + ["scan_en", "test_mode"] + bus("scan_in", 10) + bus("scan_out", 10))
     edge_tracks = tracks_between(core[0] + 1.0, core[2] - 1.0, strap_spans)
     west_tracks = tracks_between(core[1] + 1.0, bank_y - halo_y - 1.0, [])
     pins = []

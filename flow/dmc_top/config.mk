@@ -56,5 +56,5 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/functional_view.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/check_place.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_legal.tcl
-export CLK_SCAN_CHAINS = 64 65 66 67
-export PCLK_SCAN_CHAINS = 68 69 70 71 72
+export CLK_SCAN_CHAINS = 80 81 82 83
+export PCLK_SCAN_CHAINS = 84 85 86 87 88

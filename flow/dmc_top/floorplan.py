@@ -9,6 +9,7 @@ from collections import deque
 from pathlib import Path
 
 SLICE_MASTER = "dmc_slice"
+SLICE_CHAINS = 10
 
 # Placement grid: sites are 0.054 x 0.270 um. Slice corners sit on 0.432 x 2.160 um,
 # where rows, M4 tracks (0.048 in y) and M5 tracks (0.048 in x) all line up.
@@ -258,8 +259,9 @@ def main():
     vel_pins = ["vel_valid", "vel_ready"] + bus("vel_data")
     chain_count = len(bus("scan_in"))
     chains = [p for k in range(chain_count) for p in (f"scan_in[{k}]", f"scan_out[{k}]")]
-    north_chains = chains[:2 * 8 * 4]
-    south_chains = chains[2 * 8 * 4:]
+    # Ten chains a slice; slices 0 to 3 form the north row.
+    north_chains = chains[:2 * SLICE_CHAINS * 4]
+    south_chains = chains[2 * SLICE_CHAINS * 4:]
 
     placed_names = set(north_pins + south_pins + apb_pins + control_pins + vel_pins + chains)
     missing = [p for p in ports if p not in placed_names]
@@ -281,7 +283,7 @@ def main():
     for port, x in spread(south_pins, tracks_between(core[0] + 1.0, split, strap_spans)):
         pins.append((port, "M5", x, die[1]))
 
-    # West edge, north to south: APB, the north row's chains (eight a slice), clock and test controls
+    # West edge, north to south: APB, the north row's chains (ten a slice), clock and test controls
     # at the channel, records, then the south row's chains and the top's own.
     # The record pins are packed at 0.96 um, because vel_ready loads every output register of the
     # record gather within its 350 ps budget, and those registers stand at the pins.
