@@ -6,9 +6,9 @@ source constraints/dmc_top/clocks.sdc
 source constraints/dmc_top/ports.sdc
 source constraints/dmc_top/crossings.sdc
 
-# In the sign-off modes scan_en and test_mode are either constant (func) or timed at
-# the 100 MHz shift clock (shift). Layout times them against the core clock only for
-# hold, so that shift paths get hold repair without setup repair chasing a 868 ps tree.
+# Sign-off holds scan_en and test_mode at 0 in func; in shift it holds test_mode at 1 and times
+# scan_en free at the 100 MHz shift clock. Layout times both against the core clock for hold
+# only, so that shift paths get hold repair without setup repair chasing a 868 ps tree.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # The flow's extraction reads the long M6 and M7 nets over the slices with less
