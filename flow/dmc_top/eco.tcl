@@ -24,7 +24,8 @@ foreach line [split $slews "\n"] {
   }
 }
 set wide_nets [lsort -unique $wide_nets]
-create_ndr -name wide_signal -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Three times the width: the kit forbids an even multiple of a layer's minimum (M6.W.3, M7.W.3).
+create_ndr -name wide_signal -width {M6:M7 *3} -spacing {M6:M7 *2}
 global_route -start_incremental
 foreach name $wide_nets {
   set net [[ord::get_db_block] findNet $name]

@@ -18,9 +18,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The kit's spacing rules above M6 need wider cut pitches than the default via arrays give.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# A stack from M5 to M8 takes its M6 landing from the M8 strap's 1.6 um width, and the kit
+# allows M6 no taller than 640 nm (M6.W.2): eight rows of cuts give a 600 nm landing.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Slices: their M5 straps meet every M8 pair that crosses them
 define_pdn_grid -macro -cells dmc_slice -name slices -voltage_domains CORE
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 8

@@ -88,12 +88,25 @@ foreach port {rst_n presetn} {
     puts "post_cts: buffer behind $port"
   }
 }
+
+# The other inputs keep the buffer that port buffering put behind them: a setup repair took the
+# one behind vel_ready out, and sign-off wants a buffer at every switching port.
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] in {clk pclk}} {
+    continue
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
+    set_dont_touch [get_cells -of_objects $loads]
+  }
+}
 global_connect
 detailed_placement
 
-# Trunk wires at twice the width and spacing: the trunk is long, and its wire
-# resistance set most of its delay
-create_ndr -name slice_trunk -width {M4:M5 0.048 M6:M7 0.064} -spacing {M4:M5 0.048 M6:M7 0.064}
+# Trunk wires at three times the width and twice the spacing: the trunk is long, and its
+# wire resistance set most of its delay. The kit forbids widths that are an even multiple
+# of a layer's minimum (M4.W.3 to M7.W.3), so the rule takes three times, not two.
+create_ndr -name slice_trunk -width {M4:M5 0.072 M6:M7 0.096} -spacing {M4:M5 0.048 M6:M7 0.064}
 foreach net [$block getNets] {
   if {[string match slice_trunk_* [$net getName]]} {
     assign_ndr -ndr slice_trunk -net [$net getName]
