@@ -26,7 +26,7 @@ name = "*"
 input_ns = [0.0, 0.434]
 output_ns = [0.0, 0.434]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
+load_ff = 12.0
 
 [[macro]]
 name = "fakeram_256x128"

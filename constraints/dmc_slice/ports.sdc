@@ -7,8 +7,10 @@ set static_ports [get_ports {scan_en test_mode}]
 set output_ports [get_ports {in_credit out_valid out_last out_data[*] rec_valid rec_data[*] scan_out[*]}]
 
 # Outside world
+# The top's first buffer stands up to 30 um from an output pin, so the pin drives 7 fF of
+# wire in the median and 18 fF at most, besides that buffer's input.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 $output_ports
+set_load 12 $output_ports
 
 # Budgets
 set input_budget [expr {0.5 * $clk_period}]
