@@ -57,11 +57,12 @@ PICTURE_LEFS = $(SYNTH_TECH_LEF) $(SYNTH_LEF_FILES)
 
 pictures: $(SLICE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 	mkdir -p doc/images
-	PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_LAYERS='M1 M4 M5' PICTURE_SIZE=300x450 \
+	PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_LAYERS='M4 M5' PICTURE_SIZE=300x450 \
 	  PICTURE_DEF=$(SLICE_RESULTS)/6_final.def PICTURE_PNG=$(abspath doc/images/dmc_slice_routed.png) \
 	  klayout -zz -r flow/picture.py
-	PICTURE_LEFS='$(PICTURE_LEFS) $(SLICE_VIEWS)/dmc_slice.lef' PICTURE_LAYERS='M1 M6 M7' PICTURE_SIZE=600x450 \
-	  PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_PNG=$(abspath doc/images/dmc_top_routed.png) \
+	PICTURE_LEFS='$(PICTURE_LEFS) $(SLICE_VIEWS)/dmc_slice.lef' PICTURE_LAYERS='M6 M7' PICTURE_SIZE=900x670 \
+	  PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_BLOCK_DEFS=$(SLICE_RESULTS)/6_final.def \
+	  PICTURE_PNG=$(abspath doc/images/dmc_top_routed.png) \
 	  klayout -zz -r flow/picture.py
 
 # Both levels from a clean checkout to GDS, the whole sign-off of each, and the
