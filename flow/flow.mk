@@ -9,6 +9,8 @@ SLICE_THREADS ?= 8
 
 SLICE_WORK ?= $(abspath build/flow_slice)
 SLICE_CONFIG := $(abspath flow/dmc_slice/config.mk)
+# Scan chains a slice, as the slice's flow configuration sets them
+SLICE_SCAN_CHAINS := $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/dmc_slice/config.mk)
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/dmc_slice/base
 SLICE_STAMPS := $(SLICE_WORK)/stamps
 SLICE_NETLIST := $(SLICE_WORK)/synth/dmc_slice.v
@@ -66,7 +68,7 @@ slice-timing: $(SLICE_WORK)/reports/placed_timing.rpt
 slice-equiv: $(SLICE_WORK)/equiv/passed
 slice-check: $(SLICE_RESULTS)/3_place.def $(SLICE_RESULTS)/2_floorplan.def
 	python3 flow/check_floorplan.py --floorplan $(SLICE_RESULTS)/2_floorplan.def \
-	  --placed $(SLICE_RESULTS)/3_place.def --config $(SLICE_CONFIG) --lef $(SYNTH_LEF_FILES) --chains $(SCAN_CHAINS)
+	  --placed $(SLICE_RESULTS)/3_place.def --config $(SLICE_CONFIG) --lef $(SYNTH_LEF_FILES) --chains $(SLICE_SCAN_CHAINS)
 
 # Synthesis
 $(SLICE_STAMPS)/synth: FORCE
@@ -77,13 +79,16 @@ $(SLICE_NETLIST): $(SLICE_STAMPS)/synth
 	$(call synthesize,dmc_slice,$(SLICE_RTL),constraints/dmc_slice/flow.sdc,$(dir $@),$(SLICE_THREADS))
 
 # Floorplan, scan swap, taps and power grid
+# The core frozen with the RTL, for a die of 135.216 x 200.880 um
+SLICE_CORE := 130.896 196.560
+
 $(SLICE_STAMPS)/floorplan: $(SLICE_NETLIST) FORCE
 	$(call content_stamp,$@,$(SLICE_NETLIST) flow/dmc_slice/floorplan.py flow/dmc_slice/config.mk flow/dmc_slice/cells.mk \
-	  flow/dmc_slice/pdn.tcl flow/dmc_slice/dont_use.tcl flow/dmc_slice/scan_swap.tcl $(SLICE_SDC_FILES),$(SLICE_DONT_USE))
+	  flow/dmc_slice/pdn.tcl flow/dmc_slice/dont_use.tcl flow/dmc_slice/scan_swap.tcl $(SLICE_SDC_FILES),$(SLICE_DONT_USE) $(SLICE_CORE))
 
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_STAMPS)/floorplan
 	python3 flow/dmc_slice/floorplan.py --netlist $(SLICE_NETLIST) --lef $(SYNTH_LEF_FILES) \
-	  --config flow/dmc_slice/config.mk --out $(SLICE_WORK)/floorplan
+	  --config flow/dmc_slice/config.mk --core $(SLICE_CORE) --out $(SLICE_WORK)/floorplan
 	@mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
 	cp constraints/dmc_slice/flow.sdc $(SLICE_RESULTS)/1_2_yosys.sdc

@@ -104,6 +104,8 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.52)
     parser.add_argument("--aspect", type=float, default=1.5, help="core height over width")
     parser.add_argument("--margin", type=float, default=2.16, help="die to core, um")
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="the core frozen with the RTL, um; the netlist's area then only sets the utilization")
     parser.add_argument("--config", required=True, help="the flow's config.mk, for the halo and the straps")
     parser.add_argument("--buffer-band", type=float, default=4.32, help="depth of the hold-buffer band in front of bank pins")
     args = parser.parse_args()
@@ -122,6 +124,9 @@ def main():
     core_area = (cell_area + macro_area) / args.utilization
     core_width = snap_up(math.sqrt(core_area / args.aspect), X_GRID)
     core_height = snap_up(core_area / core_width, Y_GRID)
+    if args.core:
+        core_width, core_height = args.core
+        print(f"floorplan: frozen core, {(cell_area + macro_area) / (core_width * core_height):.1%} utilization")
     margin = args.margin
     core = (margin, margin, margin + core_width, margin + core_height)
     die = (0.0, 0.0, core[2] + margin, core[3] + margin)
