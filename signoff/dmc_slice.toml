@@ -6,8 +6,8 @@ synth = "build/flow_slice/synth/dmc_slice.v"
 def = "build/flow_slice/results/asap7/dmc_slice/base/6_final.def"
 gds = "build/flow_slice/results/asap7/dmc_slice/base/6_final.gds"
 
-# Slice port budgets are the project's own: half the period on each side of
-# every data port. The test pins are static in func and run at 100 MHz in
+# Slice port budgets are the project's own (constraints/dmc_slice/ports.sdc): half
+# the period outside each data input, three quarters outside each output. The test pins are static in func and run at 100 MHz in
 # shift, so they get a tenth of the core period.
 [[timing.port]]
 name = "scan_en"
@@ -24,7 +24,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.434]
-output_ns = [0.0, 0.434]
+output_ns = [0.0, 0.651]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 12.0
 

@@ -12,9 +12,13 @@ set output_ports [get_ports {in_credit out_valid out_last out_data[*] rec_valid 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 12 $output_ports
 
-# Budgets
+# Budgets. Inputs get half the period outside. Outputs get three quarters (651 ps) outside:
+# flat timing of the routed top showed the north row's records and outputs, which cross the
+# south row on some 200 um of M7 before the top's gather logic, short by up to 31 ps, while
+# the slice had 140 to 190 ps to spare on every output (an unsized flop, inverter and port
+# buffer). No output of the slice depends on an input within the cycle.
 set input_budget [expr {0.5 * $clk_period}]
-set output_budget [expr {0.5 * $clk_period}]
+set output_budget [expr {0.75 * $clk_period}]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max $input_budget $input_ports
 set_input_delay {*}$outside -min 0 $input_ports
