@@ -98,9 +98,11 @@ sources-check: $(TOP_RESULTS)/6_final.gds
 # parasitics that the sign-off runs extracted (one RC set serves every corner).
 OWN_CHECK_INPUTS = FLAT_TOP_SPEF=$(SIGNOFF_OUT)/dmc_top.full/parasitics/SS.spef \
   FLAT_SLICE_SPEF=$(SIGNOFF_OUT)/dmc_slice.full/parasitics/SS.spef \
-  SLICE_REPORT=$(SIGNOFF_OUT)/dmc_slice.full/report.json TOP_REPORT=$(SIGNOFF_OUT)/dmc_top.full/report.json
+  SLICE_REPORT=$(SIGNOFF_OUT)/dmc_slice.full/report.json TOP_REPORT=$(SIGNOFF_OUT)/dmc_top.full/report.json \
+  TOP_VIOLATIONS=$(SIGNOFF_OUT)/dmc_top.full/drc/violations.txt
 
-OWN_CHECKS := flat-timing check-slvt check-outline check-channels check-ir-sum scan-shift-slice scan-shift-top four-state
+OWN_CHECKS := flat-timing check-slvt check-outline check-channels check-ir-sum check-bank-markers scan-shift-slice \
+  scan-shift-top four-state
 
 own-checks:
 	@failed=; for check in $(OWN_CHECKS); do \

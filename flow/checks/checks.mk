@@ -12,8 +12,13 @@ CHANNELS_DEF ?= $(TOP_RESULTS)/6_final.def
 CHANNELS_SLICE_LEF ?= $(SLICE_VIEWS)/dmc_slice.lef
 SLICE_REPORT ?= build/signoff_runs/dmc_slice.full/report.json
 TOP_REPORT ?= build/signoff_runs/dmc_top.full/report.json
+TOP_VIOLATIONS ?= build/signoff_runs/dmc_top.full/drc/violations.txt
+# The top's DRC reads each slice's banks, which the kit gives without layout, as drawn metal;
+# the slice's own DRC sets the banks aside. These rules stand on the pending list with that
+# reason, and their markers must all lie inside a bank.
+BANK_MARKER_RULES ?= M4.W.3 M4.S.2
 
-.PHONY: check-slvt check-outline check-channels check-ir-sum checks-selftest
+.PHONY: check-slvt check-outline check-channels check-ir-sum check-bank-markers checks-selftest
 
 # Inputs are not made here: a missing layout or report fails its check.
 check-slvt:
@@ -30,6 +35,11 @@ check-channels:
 
 check-ir-sum:
 	@python3 flow/checks/check_ir_sum.py $(SLICE_REPORT) $(TOP_REPORT)
+
+check-bank-markers:
+	@python3 flow/checks/check_bank_markers.py --violations $(TOP_VIOLATIONS) --top-def $(TOP_RESULTS)/6_final.def \
+	  --slice-def $(SLICE_RESULTS)/6_final.def --lef $(ASAP7_DIR)/lef/fakeram_256x128.lef $(SLICE_VIEWS)/dmc_slice.lef \
+	  --rules $(BANK_MARKER_RULES)
 
 checks-selftest:
 	@python3 flow/checks/selftest.py --lef $(SYNTH_LEF_FILES)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs each layout check on the small inputs in tests/cases/checks and holds it to the expected outcome."""
+"""Runs each layout check on the small inputs in tests/cases and holds it to the expected outcome."""
 
 import argparse
 import subprocess
@@ -11,7 +11,11 @@ from layout_files import MISS, PASS, UNREADABLE
 HERE = Path(__file__).resolve().parent
 CASES = HERE.parents[1] / "tests" / "cases" / "checks"
 
-# Case, check, its arguments (LEFS stands for the cell and bank LEFs), exit code, words in its line
+BANK_MARKERS = ["--top-def", "top.def", "--slice-def", "slice.def", "--lef", "LEFS", "slice_box.lef",
+                "--rules", "M4.W.3", "M4.S.2"]
+
+# Case, check, its arguments (LEFS stands for the cell and bank LEFs, a name with a suffix for a file of the
+# case), exit code, words in its output
 TABLE = [
     ("slvt_good", "check_slvt", ["--def", "slvt_good.def", "--lef", "LEFS"], PASS, "SLVT 20.0% of cells"),
     ("slvt_netlist", "check_slvt", ["--netlist", "outline.v", "--lef", "LEFS"], PASS, "3 macros aside"),
@@ -37,6 +41,19 @@ TABLE = [
     ("ir_not_run", "check_ir_sum", ["ir_slice.json", "ir_top_not_run.json"], UNREADABLE, "has no ir check"),
     ("ir_same", "check_ir_sum", ["ir_slice.json", "ir_slice.json"], UNREADABLE, "both reports are of dmc_slice"),
     ("ir_missing", "check_ir_sum", ["ir_slice.json", "no_such_report.json"], UNREADABLE, "is missing"),
+    ("rc_exact", "rc_fit", ["--def", "two_nets.def", "--spef", "two_nets.spef", "--layers", "M2", "M3"],
+     PASS, "R 0.0% and C 0.0% at the 90th percentile"),
+    ("rc_broken_point", "rc_fit", ["--def", "broken_point.def", "--spef", "two_nets.spef", "--layers", "M2", "M3"],
+     UNREADABLE, "broken_point.def:18: can't read the routing of b[0]"),
+    ("rc_no_m4", "rc_fit", ["--def", "two_nets.def", "--spef", "two_nets.spef"], UNREADABLE, "no wire on M4"),
+    ("bank_markers_inside", "check_bank_markers", BANK_MARKERS + ["--violations", "inside.txt"],
+     PASS, "M4.W.3 2 of 2, M4.S.2 1 of 1"),
+    ("bank_markers_astray", "check_bank_markers", BANK_MARKERS[:-1] + ["--violations", "astray.txt"],
+     MISS, "outside: M4.W.3 at (40.000, 98.976)"),
+    ("bank_markers_none", "check_bank_markers", BANK_MARKERS[:-2] + ["M4.S.2", "--violations", "astray.txt"],
+     UNREADABLE, "no marker of M4.S.2"),
+    ("bank_markers_garbled", "check_bank_markers", BANK_MARKERS + ["--violations", "garbled.txt"],
+     UNREADABLE, "garbled.txt:1: can't read"),
 ]
 
 
@@ -47,9 +64,16 @@ def main():
 
     wrong = 0
     for case, check, arguments, code, words in TABLE:
+        # A check with a folder of its own under tests/cases reads its files there
+        folder = CASES.parent / check if (CASES.parent / check).is_dir() else CASES
         command = [sys.executable, str(HERE / f"{check}.py")]
         for argument in arguments:
-            command += args.lef if argument == "LEFS" else [argument if argument.startswith("--") else str(CASES / argument)]
+            if argument == "LEFS":
+                command += args.lef
+            elif argument.startswith("--") or not (folder / argument).exists():
+                command.append(argument)
+            else:
+                command.append(str(folder / argument))
         result = subprocess.run(command, capture_output=True, text=True)
         output = (result.stdout + result.stderr).strip()
         held = result.returncode == code and words in output
