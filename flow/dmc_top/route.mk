@@ -13,10 +13,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 30
-# Margins for what extraction adds after global route: 15 ps of hold at the
-# fast corner. A larger setup margin sped up the cube-memory ready path, whose
-# window between setup and hold is only some 30 ps, until its hold failed.
-export HOLD_SLACK_MARGIN = 15
+# Margins before routing. Hold padding cannot be taken back once routed, and with 15 ps
+# here the cube-memory inputs came out 19 to 24 ps over hold at sign-off's fast corner
+# and 13 to 18 ps short of setup at the slow one, so the routed repair sets their hold.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
@@ -29,9 +29,5 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ADDITIONAL_GDS = $(SLICE_GDS)
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
 
-# Routed repair (eco.tcl): margins on the router's own extraction, which read setup on the
-# long nets out of the slices up to 40 ps better and hold at
-# the fast corner about 8 ps better than sign-off did (16 ps after the nets were widened)
-export ECO_SETUP_MARGIN = 30
-export ECO_HOLD_MARGIN = 18
-export ECO_WIDE_SLEW = 290
+# Routed repairs
+include $(TOP_FLOW_DIR)/eco.mk

@@ -37,7 +37,7 @@ PLATFORM_DIR=$(ASAP7_DIR) $(PNR_EXE) -threads $(TOP_THREADS) -exit flow/dmc_top/
   || { tail -20 $(SLICE_VIEWS)/views_$(1).log; exit 1; }
 endef
 
-.PHONY: top-slice-views top-synth top-floorplan top-place top-def top-timing top-check top-early \
+.PHONY: top-second-eco top-slice-views top-synth top-floorplan top-place top-def top-timing top-check top-early \
   top-cts top-grt top-route top-final
 
 top-slice-views: $(SLICE_VIEWS)/dmc_slice.lef
@@ -129,7 +129,6 @@ top-final: $(TOP_RESULTS)/6_final.gds
 
 $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
 	$(call content_stamp,$@,$(TOP_RESULTS)/3_place.odb flow/dmc_top/pre_cts.tcl flow/dmc_top/post_cts.tcl flow/dmc_top/port_hold.tcl flow/dmc_top/post_grt.tcl \
-	  flow/dmc_top/eco.tcl tools/routed_repair.tcl \
 	  flow/dmc_top/route.mk $(TOP_SDC_FILES),)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
@@ -145,15 +144,39 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 # the nets to widen; the ECO starts again from the routed database with its fillers.
 # The timing run ends in FAIL while misses remain, so only its parasitics are required.
 TOP_PRE_ECO := $(TOP_WORK)/pre_eco
+# A second repair, eco_signoff.tcl, is timed on sign-off's parasitics of the repaired layout.
+TOP_SECOND_ECO := $(TOP_WORK)/second_eco
+ECO_SIGNOFF_ROUNDS := 1 2
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(SLICE_RESULTS)/6_final.gds
+$(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call content_stamp,$@,flow/dmc_top/eco.tcl flow/dmc_top/eco_signoff.tcl flow/dmc_top/eco.mk tools/routed_repair.tcl,)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco $(SLICE_RESULTS)/6_final.gds
 	$(TOP_ORFS_ROUTE) do-5_route do-5_route.sdc do-finish
 	signoff run signoff/dmc_top.toml --only slack,electrical -j $(TOP_THREADS) --out $(TOP_PRE_ECO) > $(TOP_WORK)/pre_eco.log 2>&1 || true
 	@test -s $(TOP_PRE_ECO)/parasitics/SS.spef || { tail -20 $(TOP_WORK)/pre_eco.log; exit 1; }
 	@grep -E '^(PASS|FAIL|ERROR)' $(TOP_WORK)/pre_eco.log
 	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/dmc_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ECO_SPEF=$(TOP_PRE_ECO)/parasitics/SS.spef
-	$(TOP_ORFS_ROUTE) do-finish
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco.odb
+	$(MAKE) --no-print-directory top-second-eco
 	$(TOP_ORFS_ROUTE) do-gds
+
+# The second repair alone, from the first one's database. It runs in rounds, each on
+# sign-off's parasitics of the round before: the first round's new nets are timed on estimates.
+top-second-eco:
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS_ROUTE) do-finish
+	@mkdir -p $(TOP_SECOND_ECO)
+	@for round in $(ECO_SIGNOFF_ROUNDS); do \
+	  out=$(TOP_SECOND_ECO)/round$$round; \
+	  echo "second repair, round $$round"; \
+	  signoff run signoff/dmc_top.toml --only slack -j $(TOP_THREADS) --out $$out > $$out.log 2>&1; \
+	  test -s $$out/parasitics/SS.spef -a -s $$out/parasitics/FF.spef || { tail -20 $$out.log; exit 1; }; \
+	  grep -E '^(PASS|FAIL|ERROR)' $$out.log; \
+	  $(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/dmc_top/eco_signoff.tcl) RUN_LOG_NAME_STEM=5_5_eco_signoff_$$round \
+	    ECO_SPEF_SLOW=$$out/parasitics/SS.spef ECO_SPEF_FAST=$$out/parasitics/FF.spef || exit 1; \
+	  $(TOP_ORFS_ROUTE) do-finish || exit 1; \
+	done
 
 # Views for the checks and the sign-off tool
 $(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_place.odb

@@ -1,0 +1,119 @@
+# Second routed repair, timed on sign-off's own parasitics of the routed top (ECO_SPEF_SLOW and
+# ECO_SPEF_FAST). The router's extraction reads the cube-memory inputs' hold at the fast corner
+# some 6 ps better than sign-off does, and their window between setup and hold is narrow.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Hold cells in SLVT only: their delay grows least from the fast to the slow corner
+# (1.6 times for BUFx2, against 1.9 in RVT), so each ps of hold costs least setup.
+set_dont_use [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
+
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+puts "eco_signoff: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+set block [ord::get_db_block]
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+remove_fillers
+set before [cell_places]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SIGNOFF_SETUP_MARGIN) -sequence sizeup,swap,vt_swap -skip_last_gasp
+
+# Ends still short of hold lose the hold buffers in front of them (through other buffers), and the repair lays the chain
+# again in SLVT. At the cube-memory inputs, five RVT buffers give 56 ps at the fast corner and
+# 120 at the slow one. The SLVT chain that replaces them gives the same hold for some 12 ps less setup.
+proc hold_chain {pin_name} {
+  set chain {}
+  set block [ord::get_db_block]
+  lassign [split $pin_name /] inst_name term_name
+  set iterm [[$block findInst $inst_name] findITerm $term_name]
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    if {[string match hold* [$inst getName]]} {
+      lappend chain [$inst getName]
+    }
+    set iterm [$inst findITerm A]
+  }
+  return $chain
+}
+
+set rebuilt {}
+set short_ends 0
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin slack_min] >= $::env(ECO_SIGNOFF_HOLD_MARGIN)} {
+    continue
+  }
+  incr short_ends
+  lappend rebuilt {*}[hold_chain [get_full_name $pin]]
+}
+set rebuilt [lsort -unique $rebuilt]
+puts "eco_signoff: $short_ends ends short of hold, [llength $rebuilt] hold buffers in front of them taken out"
+if {[llength $rebuilt] > 0} {
+  remove_buffers {*}[get_cells $rebuilt]
+}
+# The hold cells keep some setup in hand: a hold buffer behind cm_req_ready, which feeds a whole
+# register, took the request's valid flop to -0.8 ps at sign-off with none kept.
+repair_timing -hold -hold_margin $::env(ECO_SIGNOFF_HOLD_MARGIN) -setup_margin $::env(ECO_SIGNOFF_SETUP_GUARD)
+detailed_placement
+check_placement -verbose
+
+# Wires of every net at a new, moved or resized cell are routed again
+set after [cell_places]
+set touched {}
+dict for {name place} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $place} {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_signoff: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -droute_end_iter 64
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+puts "eco_signoff: after, changed nets on estimates, the rest on sign-off's parasitics"
+report_worst_slack -max
+report_worst_slack -min
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
