@@ -74,11 +74,14 @@ signoff: slice-final slice-def
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory own-checks
 
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, which the next runs' record check reads.
+SIGNOFF_FLAGS ?=
+
 signoff-slice: slice-final slice-def
-	signoff run signoff/dmc_slice.toml -j $(THREADS) --out $(SIGNOFF_OUT)/dmc_slice.full
+	signoff run signoff/dmc_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dmc_slice.full
 
 signoff-top: top-final top-def
-	signoff run signoff/dmc_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/dmc_top.full
+	signoff run signoff/dmc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dmc_top.full
 
 # The supplies' feed points (bumps at the top, the top's landings on the slice's straps)
 # follow from the top's grid. They are committed files, and must equal those of this layout.

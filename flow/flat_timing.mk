@@ -91,3 +91,24 @@ flat-timing-selftest: $(FLAT_GATE_LIBS)
 	@grep -q 'setup slack -' $(FLAT_TEST_DIR)/tight_clock/session.log
 	@grep -q 'missing input .*no_such.spef' $(FLAT_TEST_DIR)/missing_spef/session.log
 	@echo "flat timing self-test passed: the tight clock and the missing SPEF both failed"
+
+# The top's worst endpoints on sign-off's parasitics of its routed layout and on the flow's own,
+# side by side: setup at SS, hold at FF. The layout is sign-off's copy of the database.
+COMPARE_DIR := build/compare_parasitics
+COMPARE_RUN ?= $(SIGNOFF_OUT)/dmc_top.full
+COMPARE_TIMER ?= openroad
+
+.PHONY: compare-parasitics
+compare-parasitics:
+	@mkdir -p $(COMPARE_DIR)
+	@for side in max min; do \
+	  corner=$$([ $$side = max ] && echo SS || echo FF); view=$$([ $$side = max ] && echo slow || echo fast); \
+	  libs="$(call asap7_cells,SS) $(SLICE_BANK_LIB) $(SLICE_VIEWS)/dmc_slice_slow.lib"; \
+	  [ $$side = min ] && libs="$(call asap7_cells,FF) $(SLICE_BANK_LIB) $(SLICE_VIEWS)/dmc_slice_fast.lib"; \
+	  COMPARE_ODB=$(COMPARE_RUN)/layout/final.odb COMPARE_LIBS="$$libs" COMPARE_SDC=constraints/dmc_top/func.sdc \
+	  COMPARE_FIRST=$(COMPARE_RUN)/parasitics/$$corner.spef COMPARE_SECOND=$(TOP_RESULTS)/6_final.spef \
+	  COMPARE_SIDE=$$side COMPARE_COUNT=20 COMPARE_OUT=$(COMPARE_DIR)/$$side.txt \
+	  $(COMPARE_TIMER) -no_init -exit flow/compare_parasitics.tcl > $(COMPARE_DIR)/$$side.log 2>&1 \
+	    || { tail -5 $(COMPARE_DIR)/$$side.log; exit 1; }; \
+	  cat $(COMPARE_DIR)/$$side.txt; \
+	done

@@ -102,6 +102,22 @@ to = ["u_apb_reset_clk.u_sync.stage", "u_apb_reset_pclk.u_sync.stage"]
 modes = ["func"]
 reason = "the raw APB reset enters only a synchronizer chain in each domain, behind which every register is reset synchronously"
 
+# In shift mode scan_en is free, so the raw resets reach the first synchronizer stage through
+# the scan flops' capture input as well; test_mode holds every synchronized reset released there.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_clk.u_sync.stage", "u_core_reset_pclk.u_sync.stage"]
+modes = ["shift"]
+reason = "in shift mode the raw core reset reaches only the first stage of each synchronizer chain, through the scan flop's capture input, and test_mode holds the chain's output released; the tester keeps rst_n released through shift and capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_clk.u_sync.stage", "u_apb_reset_pclk.u_sync.stage"]
+modes = ["shift"]
+reason = "in shift mode the raw APB reset reaches only the first stage of each synchronizer chain, through the scan flop's capture input, and test_mode holds the chain's output released; the tester keeps presetn released through shift and capture"
+
 # APB writes are whole words at aligned addresses, and no register is wider than 25 bits.
 [[allow]]
 what = "unread_input"
