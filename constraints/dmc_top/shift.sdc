@@ -11,13 +11,10 @@ source constraints/dmc_top/crossings.sdc
 # input budget of a tenth of the period; the chains (scan_en at 1) and the capture paths
 # (scan_en at 0) are both timed at the shift clock.
 # The tester drives scan_en against each shift clock, so the pclk chains see it against pclk
-# with the same budget, and neither copy is a crossing into the other clock's registers:
-# the clk copy is not timed into pclk registers, nor the pclk copy into clk registers.
+# with the same budget.
 set_input_delay {*}$outside_pclk -max $static_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$outside_pclk -min 0 -add_delay [get_ports scan_en]
-# scan_en's clk copy ends at pclk registers only through the pclk copy above.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-# scan_en's pclk copy ends at clk registers only through the clk copy from ports.sdc.
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+# Each copy also reaches the other clock's registers, where the crossings' bound of one shift
+# period holds it.
 # Shift mode opens every clock gate and holds the synchronized resets released.
 set_case_analysis 1 [get_ports test_mode]
