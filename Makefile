@@ -8,6 +8,7 @@ include flow/dmc_top/top.mk
 include flow/flat_timing.mk
 include flow/checks/checks.mk
 include tests/scan/scan.mk
+include flow/handoff/handoff.mk
 
 # The top is not placed in CI: its early run reads the synthesized netlist.
 TOP_EARLY_INPUT := $(TOP_NETLIST)
