@@ -15,7 +15,7 @@ VIEW_DESIGN=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(4) VIEW_OUT=$(HANDOFF_DIR)/$(1) \
 endef
 
 .PHONY: handoff
-handoff:
+handoff: handoff-tables
 	@for level in dmc_slice dmc_top; do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    test -s $(SIGNOFF_OUT)/$$level.full/parasitics/$$corner.spef || \
@@ -36,3 +36,19 @@ handoff:
 	$(call view_session,dmc_top,func,FF,fast,$(TOP_RESULTS)/6_final.odb,$(SIGNOFF_OUT)/dmc_top.full/parasitics/FF.spef,0 1 0)
 	$(call view_session,dmc_top,shift,SS,slow,$(TOP_RESULTS)/6_final.odb,$(SIGNOFF_OUT)/dmc_top.full/parasitics/SS.spef,1 0 0)
 	@ls -l $(HANDOFF_DIR)/dmc_slice $(HANDOFF_DIR)/dmc_top
+
+# The slice's pin order and port budgets are committed in doc/generated; they must equal
+# those of the layout and constraints at hand.
+HANDOFF_TABLES := build/handoff/tables
+
+.PHONY: handoff-tables
+handoff-tables: $(SLICE_RESULTS)/6_final.def
+	@mkdir -p $(HANDOFF_TABLES)
+	python3 flow/handoff/slice_pins.py --def $(patsubst $(CURDIR)/%,%,$(SLICE_RESULTS))/6_final.def \
+	  --out $(HANDOFF_TABLES)/dmc_slice_pins.csv
+	python3 flow/handoff/slice_budgets.py --out $(HANDOFF_TABLES)/dmc_slice_budgets.csv
+	@for table in dmc_slice_pins dmc_slice_budgets; do \
+	  cmp -s $(HANDOFF_TABLES)/$$table.csv doc/generated/$$table.csv || \
+	    { echo "doc/generated/$$table.csv differs from this layout's: copy $(HANDOFF_TABLES)/$$table.csv"; exit 1; }; \
+	done
+	@echo "handoff-tables: doc/generated matches"

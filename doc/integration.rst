@@ -1,0 +1,289 @@
+Valladolid-DMC integration notes
+================================
+
+Valladolid-DMC removes the phase ramp that staggered TDM firing leaves on a
+moving target across the 768-element virtual array of an eight-chip cascaded
+radar, and reports a refined velocity for every range-Doppler cell. It is
+built in ASAP7 at 1.152 GHz as ``dmc_top``, which reads the cube memory,
+deals whole cells round-robin to eight hardened ``dmc_slice`` partitions and
+gathers their corrected samples and velocity records.
+
+The slice is signed off and the top is not, for the reason given under Open
+items below. What is seen at the ports and registers of both levels is in
+the interface specification (``doc/interface.rst``), and the reasoning
+behind the figures here is in the specification (``doc/specification.rst``).
+Every measured figure names its run. ``dmc_slice.full`` and ``dmc_top.full``
+are the whole sign-off runs behind the README's table of targets and
+results, ``top_tN`` the timing-only runs of the closure record
+(``runs/2026-12-24-closure.rst``). The tools behind each step are listed in
+``tools/README.rst``.
+
+Clocks
+------
+
+The two clocks are asynchronous to each other. Both run at 100 MHz in the
+shift mode.
+
+========= ================== ============= ========================================
+Clock     Func               Shift         Drives
+========= ================== ============= ========================================
+``clk``   868 ps (1.152 GHz) 10 ns         every slice and the top's core logic
+``pclk``  10 ns (100 MHz)    10 ns         ``apb_regs`` and the top's ``pclk`` chains
+========= ================== ============= ========================================
+
+Both levels are timed with 26 ps of setup and 8 ps of hold uncertainty and
+5% on-chip variation (``signoff/dmc_slice.limits.toml``,
+``signoff/dmc_top.limits.toml``, ``constraints/*/clocks.sdc``).
+
+Inside the slice, the tree drives every register from the clock pin on the
+west edge, and the three banks hang on leaves of that tree with no clock
+gate in front. The slice's timing view gives its insertion as the
+clock-tree path of the clock pin.
+
+At the top, the eight slices get a trunk of their own. It is an H-tree of
+BUFx16f buffers on wires of twice the width and spacing, which runs from a
+buffer beside the clock port to one leaf buffer per slice, halfway down the
+channel to the slice's clock pin. The top's own registers, its port flops
+among them, hang on one register tree. Delay buffers at the root of that
+tree bring the top's registers to the time at which the slices' registers
+see the clock, which is the trunk's delay plus the slice's insertion. Slices
+that the trunk reaches early get delay in front of their leaf buffer
+(specification, section Clock trees).
+
+=========================================== ===================================== ==========================================
+Insertion                                   Figure                                Source
+=========================================== ===================================== ==========================================
+Slice tree, clock pin to registers, SS      about 290 ps (294 ps in the view      specification, Clock trees; closure
+                                            that the balance used)                record, Clock insertion and hold cells
+Trunk, ``clk`` port to the slices' pins     about 255 ps by the placement         closure record, Extraction correlation
+                                            estimate, about 345 ps by sign-off's
+                                            extraction
+Delay at the register tree's root           eight BUFx4f, 130 ps                  closure record, Clock insertion and
+                                                                                  hold cells
+Top registers, mean ``clk`` arrival         582 ps at SS, 354 ps at FF            ``top_t6``
+Slice registers, mean ``clk`` arrival       289 ps at SS, 214 at TT, 171 at FF    ``dmc_slice.full``
+Top registers, mean ``pclk`` arrival        314 ps at SS, 236 at TT, 192 at FF    ``dmc_top.full``
+=========================================== ===================================== ==========================================
+
+The port budgets of each level count from the mean clock arrival at that
+level's own registers, and sign-off holds the registers on port paths within
+30 ps of that mean. A chip that times the top as a block should therefore
+read the top's budgets against the edge as the top's registers see it,
+some 582 ps after the edge at the ``clk`` port at SS. By sign-off's
+arrivals the slices' registers still sit later than the top's, against the
+aim of the balance, and paths into the slices need hold cells for it
+(closure record, Clock insertion and hold cells).
+
+Resets
+------
+
+=========== ====== ========================= ================================ ========================
+Reset       Level  Kind                      Synchronizer                     Minimum length
+=========== ====== ========================= ================================ ========================
+``rst_n``   top    asynchronous, active low  ``u_core_reset_clk`` (3 stages), 64 ``clk`` and 4 ``pclk``
+                                             ``u_core_reset_pclk`` (2 stages) cycles
+``presetn`` top    asynchronous, active low  ``u_apb_reset_clk`` (3 stages),  4 ``pclk`` and 8 ``clk``
+                                             ``u_apb_reset_pclk`` (2 stages)  cycles
+``rst_n``   slice  synchronous, active low   none, registered at the pin      16 ``clk`` cycles
+=========== ====== ========================= ================================ ========================
+
+Each synchronizer (``rtl/rst_sync.sv``) ends in a registered output, so a
+top reset takes effect, and ends, 4 ``clk`` or 3 ``pclk`` cycles after the
+pin changes. The registers behind it reset synchronously, because ASAP7's
+scan flip-flops have no asynchronous reset. The top drives every slice's
+``rst_n`` from the synchronized core reset through one register and then one
+register per row of slices. Inside the slice the reset acts two cycles
+behind the pin, except that ``out_valid``, ``rec_valid`` and ``in_credit``
+are 0 from the first clock edge with ``rst_n`` low. What each reset clears
+and keeps is given in the interface specification, section Resets.
+
+With ``test_mode`` at 1 every synchronized reset is held released, so scan
+capture is never cleared by a reset. The tester must still keep ``rst_n``
+and ``presetn`` released through shift and capture, because in the shift
+mode the raw resets reach the first synchronizer stage through the scan
+flops' capture input (the shift-mode crossings in ``signoff/dmc_top.toml``).
+
+Power
+-----
+
+The top is fed from a bump array at a 36 um pitch in both directions, with
+VDD and VSS alternating like a checkerboard, so each rail has 96 bumps. Each
+bump is a 16 um pad on the nearest M9 strap of its net. The M9 straps
+(1.6 um wide, 19.44 um pitch) cross the M8 straps (1.6 um wide, 19.2 um
+pitch for each rail), and the M8 straps land on the slices' M5 straps and on
+the grids of the top's strips (specification, section Power plan).
+
+The slice has no ring and no pads. Its supply pins are its M5 straps, which
+run over its whole height at a 5.184 um pitch, stand on the M1 and M2
+followpins and reach the banks' M4 straps through M4-M5 vias. The slice was
+judged with the feed that the top gives it, so a chip that places it
+anywhere else should land straps on it at least as densely, one for each
+rail every 19.2 um.
+
+======= ============================================ ================= =================================== ==================================
+Level   Feed points                                  Points per rail   File                                Written by
+======= ============================================ ================= =================================== ==================================
+top     five along each bump pad, on M9              480 VDD, 480 VSS  ``signoff/dmc_top.sources.toml``    ``flow/dmc_top/bump_sources.py``
+slice   landings of the top's M8 on the slice's M5,  250 VDD, 260 VSS  ``signoff/dmc_slice.sources.toml``  ``flow/dmc_top/slice_sources.py``
+        taken from ``u_slice_0``, the slice with
+        the fewest
+======= ============================================ ================= =================================== ==================================
+
+Both files are written from the top's final DEF, and ``make signoff`` fails
+when the committed files differ from those of the layout it built.
+
+The static IR drop limit of 3% per rail is shared between the levels,
+because their drops add. Each bank is taken at 3 mW.
+
+================== ======= ============================ ==========================
+Level              Limit   Measured                     Run
+================== ======= ============================ ==========================
+slice              1%      0.34%                        ``dmc_slice.full``
+top                2%      1.61%                        ``dmc_top.full``
+both, per rail     3%      not recorded for these runs  ``make check-ir-sum``
+================== ======= ============================ ==========================
+
+The sum was last recorded on the first routed pass, at 1.96% for VDD
+(0.438 + 1.521) and 1.92% for VSS (0.340 + 1.576), in the record of that
+pass (``runs/2026-12-24-first-routed-pass.rst``, section Own checks). The
+workload draws 28.4 mW in a slice and 236.7 mW in the whole top at TT
+(``dmc_slice.full``, ``dmc_top.full``).
+
+Scan and test
+-------------
+
+Every flip-flop is a scan flip-flop, with separate chains for ``clk`` and
+``pclk`` and no chain over 1,000 flip-flops. The top brings out the slices'
+chains unchanged and adds its own.
+
+=============================== ======== ====================== ======== ==================================
+Chain group                     Clock    Flip-flops per chain   Chains   Top ``scan_in``/``scan_out`` bits
+=============================== ======== ====================== ======== ==================================
+slice ``i``, chain ``j``        ``clk``  992 (eight), 993 (two)  80       ``10*i + j``
+top                             ``clk``  about 750               4        80 to 83
+top                             ``pclk`` about 850               5        84 to 88
+=============================== ======== ====================== ======== ==================================
+
+A slice holds 9,922 scan flip-flops in its ten chains. The shift
+simulation of the closing runs found 993 flip-flops in the longest slice
+chain and at most 850 in a top chain (``make scan-shift-slice`` and
+``make scan-shift-top``, README, Targets and results).
+
+====== ================================== ============= ==========================
+Mode   ``scan_en``                        ``test_mode`` Clocks
+====== ================================== ============= ==========================
+func   0                                  0             ``clk`` 868 ps, ``pclk``
+                                                        10 ns
+shift  switches between shift and         1             both at 100 MHz
+       capture, timed at the shift clock
+====== ================================== ============= ==========================
+
+``test_mode`` is the test enable of every clock gate, so it opens them all,
+and it holds the synchronized resets released. Each clock has its own copy
+of ``scan_en``. ``scan_out`` is undefined outside the shift mode. ATPG has
+not been run (first routed pass record, section Open).
+
+Slice ports
+-----------
+
+Every data port of the slice is registered at the pin. The pin order is in
+``doc/generated/dmc_slice_pins.csv``, written by
+``flow/handoff/slice_pins.py`` from the slice's final DEF. It lists each pin
+with its layer and its position along the edge, west to east on the north
+and south edges and south to north on the west edge, measured from the die's
+lower left corner. The die is 135.216 x 200.880 um. The supply straps are
+not in the file.
+
+====== ====== ====== ============== =====================================================
+Edge   Pins   Layer  Span (um)      Ports, in order along the edge
+====== ====== ====== ============== =====================================================
+north  274    M5     4.428-131.868  ``in_valid``, ``in_first``, ``in_cell``, ``in_data``
+south  259    M5     4.428-131.868  ``out_valid``, ``out_ready``, ``out_last``,
+                                    ``out_data``
+west   116    M4     3.372-54.924   ``scan_out``, ``scan_in``, ``test_mode``,
+                                    ``scan_en``, ``rec_data``, ``rec_ready``,
+                                    ``rec_valid``, ``cfg_data``, ``cfg_addr``,
+                                    ``cfg_valid``, ``in_credit``, ``rst_n``, ``clk``
+east   0
+====== ====== ====== ============== =====================================================
+
+The budgets are in ``doc/generated/dmc_slice_budgets.csv``, written by
+``flow/handoff/slice_budgets.py`` from the slice's sign-off configuration
+(``signoff/dmc_slice.toml``) and its port constraints
+(``constraints/dmc_slice/ports.sdc``). The script fails when the two
+disagree. A budget is the delay allowed outside the slice, counted from the
+mean clock arrival at the slice's registers. The minimum delay outside is 0
+on every port.
+
+============================ ============ ============= ===================== ==============
+Ports                        Input (ps)   Output (ps)   Driving cell          Output load
+============================ ============ ============= ===================== ==============
+``scan_en``, ``test_mode``   86.8         none          BUFx2_ASAP7_75t_R     none
+every other port             434          651           BUFx2_ASAP7_75t_R     12 fF
+============================ ============ ============= ===================== ==============
+
+Inputs get half the period. Outputs got three quarters when timing of the
+routed top (``top_t2``) showed the north row's records 30.9 ps short
+after crossing the south row, while every slice output had 140 to 190 ps to
+spare against half the period. No slice output depends on an input within
+the cycle, so the inputs kept half (closure record, section North-row and
+south-row crossings, and the slice budgets). The 12 fF load covers the wire
+to the top's first buffer, which the top's parasitics put at 7 fF in the
+median and 18 fF at most. ``scan_en`` and ``test_mode`` switch only around
+shift, so they get a tenth of the period.
+
+Top ports
+---------
+
+The die is 588.384 x 438.480 um, with the slices in two rows of four. The
+cube-memory pins are on the north strip, the angle-FFT pins on the west half
+of the south strip, and APB, records, clocks, resets and test pins on the
+west strip (specification, section Floorplan). No pin-order file is
+generated for the top.
+
+========================================= ======== ============ ============= ===================================
+Ports                                     Clock    Input (ps)   Output (ps)   Source
+========================================= ======== ============ ============= ===================================
+``cm_*``                                  ``clk``  565          565           ``signoff/dmc_top.limits.toml``
+``afft_*``                                ``clk``  390          390           ``signoff/dmc_top.limits.toml``
+``vel_*``                                 ``clk``  350          350           ``signoff/dmc_top.limits.toml``
+``apb_*``                                 ``pclk`` 4000         4000          ``signoff/dmc_top.limits.toml``
+``scan_en``, ``scan_in``, ``test_mode``   ``clk``  86.8         none          ``signoff/dmc_top.toml``
+``scan_out``                              ``clk``  none         86.8          ``signoff/dmc_top.toml``
+========================================= ======== ============ ============= ===================================
+
+Every input is driven by BUFx2_ASAP7_75t_R and every output drives 4 fF. The
+minimum delay outside is 0 on every port. The cube-memory port gets 65% of
+the period outside because its return comes straight off the neighbour's
+bank mux, which leaves 868 - 565 - 26 = 277 ps for the input buffer, wire
+and setup of the capture flops (specification, section Budgets). The port
+constraints (``constraints/dmc_top/ports.sdc``) give the pins of the five
+``pclk`` chains a tenth of ``pclk``'s period, 1 ns, and the other scan and
+test pins a tenth of ``clk``'s.
+
+Open items
+----------
+
+============================================ ==================================================
+Item                                         State
+============================================ ==================================================
+Top DRC rules M4.W.3 and M4.S.2              322 markers in ``dmc_top.full``, all inside the
+                                             slices' SRAM banks, which the kit gives without
+                                             layout. Both rules stand in ``signoff/pending``
+                                             with a reason that starts ``tool:``, and
+                                             ``check_bank_markers`` holds every marker to a
+                                             bank outline. The slice's own DRC passes.
+Hold cells at the top                        7,950 (1,057 of them SLVT) in ``top_t6`` against
+                                             4,757 in ``top_t2``, most at the slice inputs and
+                                             the ``pclk`` scan inputs. The growth was not
+                                             analysed and stands as a finding for the next
+                                             pass (closure record, Clock insertion and hold
+                                             cells).
+IR drop of both levels together              not recorded for the closing runs
+Late change, a slot phase offset per chip    not done
+Hand-off views                               ``make handoff`` writes the GDS, LEF, Liberty,
+                                             netlist, SPEF and SDC of both levels into
+                                             ``build/`` (``flow/handoff/handoff.mk``). No set
+                                             of them from the closed run is recorded yet.
+Release 1.0                                  not done
+============================================ ==================================================
