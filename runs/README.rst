@@ -36,3 +36,20 @@ dmc_top.full    FAIL         -5.2       -3.9       1.58%      3     5,838       
 =============== ============ ========== ========== ========== ===== ============ =====================================
 
 Both ran on commit fd17704 (RTL of 90396f6).
+
+Closure of the top (``2026-12-24-closure.rst``): timing-only runs of the
+routed top (``--only slack,clocks,electrical`` or part of it), then the
+whole runs of one clean ``make signoff``. Setup at SS and hold at FF in ps,
+with the failing endpoints in brackets.
+
+=============== ================ ============ ============ ================================================ ===========
+Run             Verdict          Setup (ps)   Hold (ps)    Change                                           Commit
+=============== ================ ============ ============ ================================================ ===========
+top_t2          FAIL             -30.9 (6)    -2.9 (51)    ten slice chains, slice outputs drive 12 fF      6913f43
+top_t3          FAIL             +1.5         -5.2 (80)    slice outputs get 651 ps outside                 a5c4567
+top_t4          FAIL             -0.8 (1)     +4.5         second repair on sign-off's parasitics, 1 round  f28299b
+top_t6          PASS (timing)    +0.8         +4.6         second repair in two rounds                      f088d7f
+dmc_slice.full  PASS             +22.9        +4.9         clean make signoff                               138a0e4
+dmc_top.full    OPEN (drc)       +0.8         +4.6         clean make signoff; M4 markers in the banks only 138a0e4
+=============== ================ ============ ============ ================================================ ===========
+

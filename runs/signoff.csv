@@ -3,34 +3,34 @@ dmc_slice,bench_cycles_per_cell,768
 dmc_slice,bench_latency_cycles,42
 dmc_slice,bench_traffic_end_ns,21128.4
 dmc_slice,bench_traffic_start_ns,17.8
-dmc_slice,cell_area_um2,9860.56
+dmc_slice,cell_area_um2,10056.9
 dmc_slice,core_area_um2,25728.9
 dmc_slice,die_area_um2,27162.2
 dmc_slice,excepted_endpoints,0
-dmc_slice,exceptions,4
-dmc_slice,hold_slack_ns,0.011342
+dmc_slice,exceptions,3
+dmc_slice,hold_slack_ns,0.004888
 dmc_slice,period_ns,0.868
-dmc_slice,power_mw,28.0472
-dmc_slice,setup_slack_ns,0.02565
-dmc_slice,synth_cells,56648
-dmc_slice,timed_endpoints,41354
-dmc_slice,wire_length_um,424740
+dmc_slice,power_mw,28.3877
+dmc_slice,setup_slack_ns,0.022915
+dmc_slice,synth_cells,58411
+dmc_slice,timed_endpoints,51280
+dmc_slice,wire_length_um,418332
 dmc_top,bench_afft_backlog_cycles_per_cell,96.38
 dmc_top,bench_afft_recovery_cycles,3
 dmc_top,bench_cycles_per_cell,96
 dmc_top,bench_latency24_cycles_per_cell,96
 dmc_top,bench_traffic_end_ns,19108.6
 dmc_top,bench_traffic_start_ns,16755.4
-dmc_top,cell_area_um2,5838.33
+dmc_top,cell_area_um2,5792.74
 dmc_top,core_area_um2,253577
 dmc_top,die_area_um2,257995
-dmc_top,excepted_endpoints,368
-dmc_top,exceptions,10
-dmc_top,hold_slack_ns,-0.003876
-dmc_top,max_delays_ns,0.868
+dmc_top,excepted_endpoints,14870
+dmc_top,exceptions,9
+dmc_top,hold_slack_ns,0.004602
+dmc_top,max_delays_ns,10.868
 dmc_top,period_ns,0.868
-dmc_top,power_mw,233.996
-dmc_top,setup_slack_ns,-0.005203
-dmc_top,synth_cells,17299
-dmc_top,timed_endpoints,35350
-dmc_top,wire_length_um,1.249e+06
+dmc_top,power_mw,236.733
+dmc_top,setup_slack_ns,0.000807
+dmc_top,synth_cells,17303
+dmc_top,timed_endpoints,42665
+dmc_top,wire_length_um,1.30972e+06
