@@ -2,18 +2,20 @@
 # Four-state simulation of reset with the simulator: each named bench run starts from
 # unknown state, and the benches fail on any unknown control output once the reset has acted.
 # Usage: tools/four_state.sh OUT_DIR BENCH:RUN...
+# SOURCE_ROOT names another copy of rtl/ and tb/ (the ECO's patched copy); runs start in the project root.
 set -euo pipefail
 out=$1
 shift
 mkdir -p "$out"
+root=${SOURCE_ROOT:-.}
 
 # Same sources as the sign-off command's bench: packages first, then the RTL, then the bench
 files="$out/files.f"
 {
-  ls rtl/*_pkg.sv
-  ls rtl/*.sv | grep -v '_pkg\.sv$'
-  echo tb/dmc_bench_pkg.sv
-  echo tb/fakeram_256x128.v
+  ls "$root"/rtl/*_pkg.sv
+  ls "$root"/rtl/*.sv | grep -v '_pkg\.sv$'
+  echo "$root/tb/dmc_bench_pkg.sv"
+  echo "$root/tb/fakeram_256x128.v"
   echo "$out/icg_model.v"
 } > "$files"
 
@@ -33,7 +35,7 @@ for item in "$@"; do
   bench=${item%%:*}
   run=${item#*:}
   log="$out/$bench.$run.log"
-  if poppy sim -f "$files" "tb/$bench.sv" --top "$bench" --seed 1 +test="$run" +period_ns=0.868 > "$log" 2>&1 \
+  if poppy sim -f "$files" "$root/tb/$bench.sv" --top "$bench" --seed 1 +test="$run" +period_ns=0.868 > "$log" 2>&1 \
       && [ "$(tail -n 1 "$log")" = "BENCH PASS" ]; then
     echo "four-state $bench $run: pass"
   else

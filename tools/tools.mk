@@ -33,6 +33,11 @@ define prove_equivalent
 EQUIV_LIBS='$(SYNTH_LIB_FILES)' $(TOOLS_DIR)/eqcheck.sh $(1) $(3) $(4) $(5) $(6) $(2)
 endef
 
+# One simulation run that must end without an error: $(call simulate,LOG,TOP,FILES,PLUSARGS)
+define simulate
+$(SIM_EXE) sim $(3) --top $(2) --seed 1 $(4) > $(1) 2>&1
+endef
+
 # Four-state reset simulation: $(call four_state,OUT_DIR,BENCH:RUN ...)
 define four_state
 $(TOOLS_DIR)/four_state.sh $(1) $(2)
