@@ -9,12 +9,14 @@ include flow/flat_timing.mk
 include flow/checks/checks.mk
 include tests/scan/scan.mk
 include flow/handoff/handoff.mk
+include flow/eco/eco.mk
 
 # The top is not placed in CI: its early run reads the synthesized netlist.
 TOP_EARLY_INPUT := $(TOP_NETLIST)
 
 SIGNOFF_OUT := build/signoff_runs
 
+.PHONY: signoff-closed-top-layout signoff-slices signoff-eco-top signoff-slice-eco signoff-top-eco own-checks-eco
 .PHONY: test model bench-slice bench-top four-state early-slice early-top pictures selftests signoff \
   signoff-slice signoff-top own-checks sources-check
 
@@ -66,14 +68,28 @@ pictures: $(SLICE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 	  PICTURE_PNG=$(abspath doc/images/dmc_top_routed.png) \
 	  klayout -zz -r flow/picture.py
 
-# Both levels from a clean checkout to GDS, the whole sign-off of each, and the
-# project's own checks of what the sign-off command does not judge. The slice's
-# views come from its routed database, so the top is made in a fresh make.
+# The closed levels and the slot offset ECO's levels from a clean checkout to GDS, the whole
+# sign-off of each, and the project's own checks of what the sign-off command does not judge.
+# The slice's views come from its routed database, so the top is made in a fresh make. Two
+# branches run side by side: the closed top's layout beside the closed slice's sign-off and the
+# ECO slice, then the closed top's sign-off beside the ECO top and its sign-off.
 signoff: slice-final slice-def
-	$(MAKE) --no-print-directory top-final top-def sources-check
-	$(MAKE) --no-print-directory signoff-slice
-	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory -j2 signoff-closed-top-layout signoff-slices
+	$(MAKE) --no-print-directory -j2 signoff-top signoff-eco-top
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks-eco
+
+signoff-closed-top-layout:
+	$(MAKE) --no-print-directory top-final top-def sources-check
+
+signoff-slices:
+	$(MAKE) --no-print-directory signoff-slice
+	$(MAKE) --no-print-directory eco-slice eco-slice-views
+	$(MAKE) --no-print-directory signoff-slice-eco
+
+signoff-eco-top:
+	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory signoff-top-eco
 
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, which the next runs' record check reads.
 SIGNOFF_FLAGS ?=
@@ -83,6 +99,13 @@ signoff-slice: slice-final slice-def
 
 signoff-top: top-final top-def
 	signoff run signoff/dmc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dmc_top.full
+
+# The slot offset ECO's levels (flow/eco/eco.mk), each on its own configuration
+signoff-slice-eco: eco-slice
+	signoff run signoff/dmc_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dmc_slice_eco.full
+
+signoff-top-eco: eco-top
+	signoff run signoff/dmc_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dmc_top_eco.full
 
 # The supplies' feed points (bumps at the top, the top's landings on the slice's straps)
 # follow from the top's grid. They are committed files, and must equal those of this layout.
@@ -113,3 +136,24 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_INPUTS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+# The same checks on the ECO's layouts and sign-off runs. Its chains are read from its own
+# netlist, since the ECO splices the new registers into them; its four-state simulation runs
+# the patched sources, and the patched model and the two-cycle check run their own tests.
+OWN_CHECK_INPUTS_ECO = SLICE_RESULTS=$(ECO_SLICE_RESULTS) TOP_RESULTS=$(ECO_TOP_RESULTS) SLICE_VIEWS=$(ECO_SLICE_VIEWS) \
+  FLAT_DIR=build/flat_timing_eco FLAT_SDC_DIR=constraints/dmc_top_eco \
+  FLAT_TOP_SPEF=$(SIGNOFF_OUT)/dmc_top_eco.full/parasitics/SS.spef \
+  FLAT_SLICE_SPEF=$(SIGNOFF_OUT)/dmc_slice_eco.full/parasitics/SS.spef \
+  SLICE_REPORT=$(SIGNOFF_OUT)/dmc_slice_eco.full/report.json TOP_REPORT=$(SIGNOFF_OUT)/dmc_top_eco.full/report.json \
+  TOP_VIOLATIONS=$(SIGNOFF_OUT)/dmc_top_eco.full/drc/violations.txt OUTLINE_NETLIST=$(ECO_SLICE_NETLIST) \
+  SCAN_WORK=build/scan_shift_eco SCAN_SLICE_REFERENCE=$(ECO_SLICE_RESULTS)/6_final.v SCAN_SLICE_DATABASE= \
+  SCAN_TOP_REFERENCE=$(ECO_TOP_RESULTS)/6_final.v SCAN_TOP_DATABASE=
+
+OWN_CHECKS_ECO := flat-timing check-slvt check-outline check-channels check-ir-sum check-bank-markers scan-shift-slice \
+  scan-shift-top eco-four-state eco-model eco-checks-selftest
+
+own-checks-eco:
+	@failed=; for check in $(OWN_CHECKS_ECO); do \
+	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_INPUTS_ECO) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ECO own checks failed:$$failed"; exit 1; fi; echo "ECO own checks passed"

@@ -5,7 +5,9 @@ include flow/dmc_top/top.mk
 endif
 
 FLAT_TIMER ?= $(PNR_EXE)
-FLAT_DIR := build/flat_timing
+FLAT_DIR ?= build/flat_timing
+# The top constraints of each mode
+FLAT_SDC_DIR ?= constraints/dmc_top
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
@@ -71,7 +73,7 @@ FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 flat-timing: $(FLAT_GATE_LIBS)
 	@rm -rf $(FLAT_SESSIONS) $(FLAT_DIR)/summary.txt
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-	  $(call flat_session,$(FLAT_DIR)/$(mode)_$(corner),$(mode),$(corner),constraints/dmc_top/$(mode).sdc,$(FLAT_BOTH_LEVELS)))) wait
+	  $(call flat_session,$(FLAT_DIR)/$(mode)_$(corner),$(mode),$(corner),$(FLAT_SDC_DIR)/$(mode).sdc,$(FLAT_BOTH_LEVELS)))) wait
 	@$(call flat_summary,$(FLAT_DIR)/summary.txt,$(FLAT_SESSIONS))
 	@$(call flat_passed,$(FLAT_SESSIONS))
 

@@ -1,0 +1,4 @@
+# Slice mode func of the slot offset ECO: the closed slice's, and the configuration paths
+
+source constraints/dmc_slice/func.sdc
+source constraints/dmc_slice_eco/offset.sdc
