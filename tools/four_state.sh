@@ -3,6 +3,7 @@
 # unknown state, and the benches fail on any unknown control output once the reset has acted.
 # Usage: tools/four_state.sh OUT_DIR BENCH:RUN...
 # SOURCE_ROOT names another copy of rtl/ and tb/ (the ECO's patched copy); runs start in the project root.
+# EXTRA_FILES (under SOURCE_ROOT) are compiled with the bench, such as checkers bound into the design.
 set -euo pipefail
 out=$1
 shift
@@ -16,6 +17,9 @@ files="$out/files.f"
   ls "$root"/rtl/*.sv | grep -v '_pkg\.sv$'
   echo "$root/tb/dmc_bench_pkg.sv"
   echo "$root/tb/fakeram_256x128.v"
+  for extra in ${EXTRA_FILES:-}; do
+    echo "$root/$extra"
+  done
   echo "$out/icg_model.v"
 } > "$files"
 
