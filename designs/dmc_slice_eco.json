@@ -38,8 +38,6 @@
     "files": [
       "build/eco/src/tb/dmc_bench_pkg.sv",
       "build/eco/src/tb/fakeram_256x128.v",
-      "build/eco/src/tb/dmc_eco_checks.sv",
-      "build/eco/src/tb/dmc_eco_binds.sv",
       "build/eco/src/tb/dmc_slice_tb.sv"
     ],
     "inc": [],

@@ -58,8 +58,8 @@ $(ECO_SLICE_RESULTS)/patch.tcl: $(ECO_SLICE_NETLIST) $(SLICE_NETLIST) flow/eco/e
 	  --lef $(SYNTH_LEF_FILES) --changed $(ECO_CHANGED) --out $@
 
 $(ECO_STAMPS)/slice_eco: $(ECO_SLICE_RESULTS)/patch.tcl $(SLICE_RESULTS)/6_final.odb FORCE
-	$(call content_stamp,$@,$(ECO_SLICE_RESULTS)/patch.tcl $(SLICE_RESULTS)/6_final.odb flow/eco/slice_eco.tcl flow/eco/eco.mk $(ECO_SLICE_SDC_FILES) \
-	  $(ECO_SLICE_START)/parasitics/SS.spef $(ECO_SLICE_START)/parasitics/FF.spef,)
+	$(call content_stamp,$@,$(ECO_SLICE_RESULTS)/patch.tcl $(SLICE_RESULTS)/6_final.odb flow/eco/slice_eco.tcl $(ECO_SLICE_SDC_FILES) \
+	  $(ECO_SLICE_START)/parasitics/SS.spef $(ECO_SLICE_START)/parasitics/FF.spef,$(SLICE_ECO_SETUP_MARGIN) $(SLICE_ECO_HOLD_MARGIN) $(SLICE_ECO_SETUP_GUARD) $(SLICE_ECO_SIGNOFF_SETUP_MARGIN) $(SLICE_ECO_SIGNOFF_HOLD_MARGIN) $(ECO_SLICE_ROUNDS))
 
 $(ECO_SLICE_RESULTS)/5_route.odb: $(ECO_STAMPS)/slice_eco
 	cp $(SLICE_RESULTS)/6_final.odb $(ECO_SLICE_RESULTS)/5_start.odb
@@ -68,8 +68,26 @@ $(ECO_SLICE_RESULTS)/5_route.odb: $(ECO_STAMPS)/slice_eco
 	  ECO_PATCH_TCL=$(ECO_SLICE_RESULTS)/patch.tcl SLICE_SDC=$(abspath constraints/dmc_slice_eco/flow.sdc) \
 	  ECO_SPEF_SLOW=$(ECO_SLICE_START)/parasitics/SS.spef ECO_SPEF_FAST=$(ECO_SLICE_START)/parasitics/FF.spef
 
-$(ECO_SLICE_RESULTS)/6_final.gds: $(ECO_SLICE_RESULTS)/5_route.odb
+# Second repair in rounds, each on sign-off's parasitics of the round before, as at the top
+ECO_SLICE_REPAIR := $(abspath build/eco/slice_repair)
+ECO_SLICE_ROUNDS := 1
+export SLICE_ECO_SIGNOFF_SETUP_MARGIN = 20
+export SLICE_ECO_SIGNOFF_HOLD_MARGIN = 4
+
+$(ECO_SLICE_RESULTS)/6_final.gds: $(ECO_SLICE_RESULTS)/5_route.odb flow/eco/slice_eco_signoff.tcl
 	$(ECO_ORFS_ROUTE) do-finish SLICE_SDC=$(abspath constraints/dmc_slice_eco/flow.sdc)
+	@mkdir -p $(ECO_SLICE_REPAIR)
+	@for round in $(ECO_SLICE_ROUNDS); do \
+	  out=$(ECO_SLICE_REPAIR)/round$$round; \
+	  echo "ECO slice repair, round $$round"; \
+	  signoff run signoff/dmc_slice_eco.toml --only slack -j $(SLICE_THREADS) --out $$out > $$out.log 2>&1; \
+	  test -s $$out/parasitics/SS.spef -a -s $$out/parasitics/FF.spef || { tail -20 $$out.log; exit 1; }; \
+	  grep -E '^(PASS|FAIL|ERROR)' $$out.log; \
+	  $(ECO_ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco/slice_eco_signoff.tcl) RUN_LOG_NAME_STEM=5_6_slice_eco_signoff_$$round \
+	    SLICE_SDC=$(abspath constraints/dmc_slice_eco/flow.sdc) \
+	    ECO_SPEF_SLOW=$$out/parasitics/SS.spef ECO_SPEF_FAST=$$out/parasitics/FF.spef || exit 1; \
+	  $(ECO_ORFS_ROUTE) do-finish SLICE_SDC=$(abspath constraints/dmc_slice_eco/flow.sdc) || exit 1; \
+	done
 	$(ECO_ORFS_ROUTE) do-gds
 	$(MAKE) --no-print-directory eco-frozen-check
 
@@ -108,6 +126,7 @@ $(ECO_SLICE_VIEWS)/dmc_slice.lef: $(ECO_SLICE_RESULTS)/6_final.gds flow/dmc_top/
 # on sign-off's parasitics as the closed top's second repair, and its GDS takes the ECO slice's.
 ECO_TOP_RESULTS := $(TOP_WORK)/results/asap7/dmc_top/eco
 ECO_TOP_REPAIR := $(TOP_WORK)/eco_repair
+ECO_TOP_ROUNDS := 1
 ECO_TOP_ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/dmc_top/route.mk) \
   WORK_HOME=$(TOP_WORK) TOP_NETLIST=$(TOP_NETLIST) SLICE_VIEWS=$(ECO_SLICE_VIEWS) NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS='$(SLICE_DONT_USE)' SLICE_GDS=$(ECO_SLICE_RESULTS)/6_final.gds FLOW_VARIANT=eco
@@ -119,7 +138,7 @@ eco-top: $(ECO_TOP_RESULTS)/6_final.gds
 
 $(ECO_STAMPS)/top_eco: $(ECO_SLICE_VIEWS)/dmc_slice.lef $(TOP_RESULTS)/6_final.odb FORCE
 	$(call content_stamp,$@,$(TOP_RESULTS)/6_final.odb $(ECO_SLICE_VIEWS)/dmc_slice.lef $(ECO_SLICE_VIEWS)/dmc_slice_slow.lib \
-	  $(ECO_SLICE_VIEWS)/dmc_slice_fast.lib $(ECO_SLICE_RESULTS)/6_final.gds flow/dmc_top/eco_signoff.tcl flow/dmc_top/eco.mk,)
+	  $(ECO_SLICE_VIEWS)/dmc_slice_fast.lib $(ECO_SLICE_RESULTS)/6_final.gds flow/dmc_top/eco_signoff.tcl flow/dmc_top/eco.mk,$(ECO_TOP_ROUNDS))
 
 $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_STAMPS)/top_eco
 	@cmp -s $(SLICE_VIEWS)/dmc_slice.lef $(ECO_SLICE_VIEWS)/dmc_slice.lef \
@@ -128,7 +147,7 @@ $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_STAMPS)/top_eco
 	cp $(TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/5_route.sdc
 	$(ECO_TOP_ORFS_ROUTE) do-finish
-	@for round in $(ECO_SIGNOFF_ROUNDS); do \
+	@for round in $(ECO_TOP_ROUNDS); do \
 	  out=$(ECO_TOP_REPAIR)/round$$round; \
 	  echo "ECO top repair, round $$round"; \
 	  signoff run signoff/dmc_top_eco.toml --only slack -j $(TOP_THREADS) --out $$out > $$out.log 2>&1; \
@@ -160,3 +179,14 @@ eco-checks-selftest: $(ECO_SRC)/applied
 .PHONY: eco-four-state
 eco-four-state: $(ECO_SRC)/applied
 	SOURCE_ROOT=$(ECO_SRC) $(call four_state,build/eco/four_state,dmc_slice_tb:reset_midcell dmc_slice_tb:workload dmc_top_tb:core_reset dmc_top_tb:apb_reset)
+
+# The two-cycle rule of the configuration paths, checked in every run of both ECO benches: the
+# checker is bound into twiddle_gen, which the sign-off command's bench may not reach into.
+ECO_BENCH_RUNS = $(shell python3 -c "import json; \
+  print(' '.join(b + ':' + p.split()[0].split('=', 1)[1] for b, d in (('dmc_slice_tb', 'designs/dmc_slice_eco.json'), ('dmc_top_tb', 'designs/dmc_top_eco.json')) \
+  for p in json.load(open(d))['bench']['plusargs']))")
+
+.PHONY: eco-multicycle-check
+eco-multicycle-check: $(ECO_SRC)/applied
+	SOURCE_ROOT=$(ECO_SRC) EXTRA_FILES='tb/dmc_eco_checks.sv tb/dmc_eco_binds.sv' \
+	  $(call four_state,build/eco/multicycle_check,$(ECO_BENCH_RUNS))

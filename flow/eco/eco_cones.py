@@ -122,6 +122,10 @@ def main():
     def tcl(name):
         return "{" + name + "}"
 
+    def database_name(name):
+        # The database keeps bus brackets in instance names escaped, as the closed slice's are.
+        return name.replace("[", "\\[").replace("]", "\\]")
+
     def net_of(net):
         if net in net_names:
             return net_names[net]
@@ -163,7 +167,7 @@ def main():
 
     # New cells first, so that their outputs exist when cones reach them
     for name, cell, pins in body:
-        lines.append(f"set i [odb::dbInst_create $block [master {cell}] {tcl(name)}]")
+        lines.append(f"set i [odb::dbInst_create $block [master {cell}] {tcl(database_name(name))}]")
         lines.append(f"lappend new_cells $i")
     for name, cell, pins in body:
         for pin in outputs(new[name][0], pins):
@@ -174,7 +178,7 @@ def main():
     for name, cell, pins in body:
         clocked = cell.startswith("ICG")
         connections = [(pin, net_of(net)) for pin, net in sorted(pins.items()) if not (clocked and pin == "CLK")]
-        lines.append(f"set i [$block findInst {tcl(name)}]")
+        lines.append(f"set i [$block findInst {tcl(database_name(name))}]")
         lines.extend(f"[$i findITerm {pin}] connect {variable}" for pin, variable in connections)
         if clocked:
             lines.append("lappend new_gates $i")

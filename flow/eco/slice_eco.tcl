@@ -25,6 +25,9 @@ proc cell_places {} {
 
 remove_fillers
 set before [cell_places]
+set closed_file [open $::env(RESULTS_DIR)/eco_closed_cells.txt w]
+puts $closed_file [join [dict keys $before] \n]
+close $closed_file
 
 # Names the patch uses
 proc master {name} {
@@ -206,6 +209,16 @@ proc scan_next {net} {
   }
   return ""
 }
+proc scan_buffer {net location name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [master BUFx2_ASAP7_75t_R] $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm Y] connect $out
+  return $out
+}
 set chains {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set flops {}
@@ -254,13 +267,15 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
       set best_distance $distance
     }
   }
-  set feed [$best getNet]
-  lappend touched_names [$feed getName]
+  # A buffer at each end of the run keeps its long wires off the flops' functional outputs.
+  set feed [scan_buffer [$best getNet] [[$best getInst] getLocation] slot_offset_scan_in_$chain]
+  lappend touched_names [[$best getNet] getName]
   foreach entry $group {
     set flop [lindex $entry 2]
     [$flop findITerm SI] connect $feed
     set feed [[$flop findITerm QN] getNet]
   }
+  set feed [scan_buffer $feed [$flop getLocation] slot_offset_scan_out_$chain]
   $best disconnect
   $best connect $feed
   puts "slice_eco: [llength $group] flops ahead of [[$best getInst] getName] in chain $chain"
