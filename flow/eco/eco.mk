@@ -46,6 +46,7 @@ ECO_ORFS_ROUTE = $(ORFS_ROUTE) FLOW_VARIANT=eco
 export SLICE_ECO_SETUP_MARGIN = 15
 export SLICE_ECO_HOLD_MARGIN = 12
 export SLICE_ECO_SETUP_GUARD = 5
+export SLICE_ECO_CLOCK_GATE = ICGx4_ASAP7_75t_R
 
 .PHONY: eco-slice-synth eco-slice eco-slice-def
 
@@ -59,7 +60,7 @@ $(ECO_SLICE_RESULTS)/patch.tcl: $(ECO_SLICE_NETLIST) $(SLICE_NETLIST) flow/eco/e
 
 $(ECO_STAMPS)/slice_eco: $(ECO_SLICE_RESULTS)/patch.tcl $(SLICE_RESULTS)/6_final.odb FORCE
 	$(call content_stamp,$@,$(ECO_SLICE_RESULTS)/patch.tcl $(SLICE_RESULTS)/6_final.odb flow/eco/slice_eco.tcl $(ECO_SLICE_SDC_FILES) \
-	  $(ECO_SLICE_START)/parasitics/SS.spef $(ECO_SLICE_START)/parasitics/FF.spef,$(SLICE_ECO_SETUP_MARGIN) $(SLICE_ECO_HOLD_MARGIN) $(SLICE_ECO_SETUP_GUARD) $(SLICE_ECO_SIGNOFF_SETUP_MARGIN) $(SLICE_ECO_SIGNOFF_HOLD_MARGIN) $(ECO_SLICE_ROUNDS))
+	  $(ECO_SLICE_START)/parasitics/SS.spef $(ECO_SLICE_START)/parasitics/FF.spef,$(SLICE_ECO_SETUP_MARGIN) $(SLICE_ECO_HOLD_MARGIN) $(SLICE_ECO_SETUP_GUARD) $(SLICE_ECO_SIGNOFF_SETUP_MARGIN) $(SLICE_ECO_SIGNOFF_HOLD_MARGIN) $(ECO_SLICE_ROUNDS) $(SLICE_ECO_CLOCK_GATE))
 
 $(ECO_SLICE_RESULTS)/5_route.odb: $(ECO_STAMPS)/slice_eco
 	cp $(SLICE_RESULTS)/6_final.odb $(ECO_SLICE_RESULTS)/5_start.odb

@@ -76,6 +76,12 @@ proc move_data_pin {inst_name net} {
 }
 
 source $::env(ECO_PATCH_TCL)
+# The new gates drive their ten registers with no buffer behind them, so they take a strong cell
+# to keep the clock slew under its limit.
+foreach gate $new_gates {
+  $gate swapMaster [master $::env(SLICE_ECO_CLOCK_GATE)]
+}
+
 # Again, now that the new registers exist for the constraints to name
 read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
@@ -186,6 +192,31 @@ foreach gate $new_gates {
   [$gate findITerm CLK] connect $clock_net
   lappend touched_names [$clock_net getName]
   puts "slice_eco: [$gate getName] on [$clock_net getName], as [$best getName]"
+}
+
+# Scan enable: each new flop takes it from the nearest flop of the closed slice, whose branch of the
+# scan enable tree is near, rather than from the port
+set closed_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && [lsearch -exact $new_flops $inst] < 0} {
+    lappend closed_flops [list {*}[$inst getLocation] $inst]
+  }
+}
+foreach flop $new_flops {
+  lassign [$flop getLocation] fx fy
+  set best ""
+  foreach entry $closed_flops {
+    lassign $entry x y other
+    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  set enable_net [[$best findITerm SE] getNet]
+  [$flop findITerm SE] disconnect
+  [$flop findITerm SE] connect $enable_net
+  lappend touched_names [$enable_net getName]
 }
 
 # Scan: the chains are traced from their ports, and each gets eight of the new flops in a

@@ -44,6 +44,7 @@ repair_timing -setup -setup_margin $::env(SLICE_ECO_SIGNOFF_SETUP_MARGIN) -seque
 foreach inst $closed {
   $inst setDoNotTouch 1
 }
+repair_design
 repair_timing -setup -setup_margin $::env(SLICE_ECO_SIGNOFF_SETUP_MARGIN) -skip_last_gasp
 set_dont_use [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(SLICE_ECO_SIGNOFF_HOLD_MARGIN) -setup_margin $::env(SLICE_ECO_SETUP_GUARD)
