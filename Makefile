@@ -21,7 +21,8 @@ SIGNOFF_OUT := build/signoff_runs
   signoff-slice signoff-top own-checks sources-check
 
 # Everything CI runs, in order
-test: model bench-slice bench-top four-state selftests slice-gpl slice-check slice-equiv early-slice early-top
+test: model bench-slice bench-top four-state selftests slice-gpl slice-check slice-equiv early-slice early-top \
+  eco-model eco-checks-selftest eco-multicycle-check eco-bench-slice eco-bench-top
 
 # The project's own checks, each on small bad inputs that it must reject, and the
 # flat timing check on the routed slice

@@ -187,6 +187,14 @@ ECO_BENCH_RUNS = $(shell python3 -c "import json; \
   print(' '.join(b + ':' + p.split()[0].split('=', 1)[1] for b, d in (('dmc_slice_tb', 'designs/dmc_slice_eco.json'), ('dmc_top_tb', 'designs/dmc_top_eco.json')) \
   for p in json.load(open(d))['bench']['plusargs']))")
 
+# The ECO levels' benches, coverage and mutants through the sign-off command, on the patched copy
+.PHONY: eco-bench-slice eco-bench-top
+eco-bench-slice: $(ECO_SRC)/applied
+	signoff run signoff/dmc_slice_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/dmc_slice_eco.bench
+
+eco-bench-top: $(ECO_SRC)/applied
+	signoff run signoff/dmc_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/dmc_top_eco.bench
+
 .PHONY: eco-multicycle-check
 eco-multicycle-check: $(ECO_SRC)/applied
 	SOURCE_ROOT=$(ECO_SRC) EXTRA_FILES='tb/dmc_eco_checks.sv tb/dmc_eco_binds.sv' \
