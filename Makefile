@@ -16,7 +16,7 @@ TOP_EARLY_INPUT := $(TOP_NETLIST)
 
 SIGNOFF_OUT := build/signoff_runs
 
-.PHONY: signoff-closed-top-layout signoff-slices signoff-slice-eco signoff-top-eco own-checks-eco
+.PHONY: signoff-closed-top-layout signoff-slices signoff-closed-top signoff-eco-top-layout signoff-eco-top own-checks-closed signoff-slice-eco signoff-top-eco own-checks-eco
 .PHONY: test model bench-slice bench-top four-state early-slice early-top pictures selftests signoff \
   signoff-slice signoff-top own-checks sources-check
 
@@ -71,27 +71,40 @@ pictures: $(SLICE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 
 # The closed levels and the slot offset ECO's levels from a clean checkout to GDS, the whole
 # sign-off of each, and the project's own checks of what the sign-off command does not judge.
-# The slice's views come from its routed database, so the top is made in a fresh make. The
-# closed top's layout runs beside the closed slice's sign-off and the ECO slice; then the closed
-# top's sign-off beside the ECO top's layout, and the ECO top's sign-off alone, since two whole
-# runs at the top do not fit in memory together. A failed sign-off or check does not stop the
-# rest: every run and check reports, and the target fails at the end if any of them failed.
+# The slice's views come from its routed database, so the top is made in a fresh make. Two
+# branches run side by side in each step: the closed top's layout beside the closed slice's
+# sign-off and the ECO slice; the closed top's sign-off beside the ECO top's layout; the ECO
+# top's sign-off beside the closed levels' own checks, since two whole runs at the top do not fit
+# in memory together. Each branch is a serial make (-j1), since the layout's make calls take
+# several steps in order. A failed run or check does not stop the rest: every one reports, and
+# the target fails at the end if any of them failed.
 signoff: slice-final slice-def
 	@failed=; \
 	$(MAKE) --no-print-directory -k -j2 signoff-closed-top-layout signoff-slices || failed="$$failed slice/closed-top"; \
-	$(MAKE) --no-print-directory -k -j2 signoff-top eco-top || failed="$$failed top/eco-top"; \
-	$(MAKE) --no-print-directory signoff-top-eco || failed="$$failed eco-top-signoff"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed own-checks-eco"; \
+	$(MAKE) --no-print-directory -k -j2 signoff-closed-top signoff-eco-top-layout || failed="$$failed closed-top/eco-top-layout"; \
+	$(MAKE) --no-print-directory -k -j2 signoff-eco-top own-checks-closed || failed="$$failed eco-top/own-checks"; \
+	$(MAKE) --no-print-directory -j1 own-checks-eco || failed="$$failed own-checks-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every run and check passed"
 
 signoff-closed-top-layout:
-	$(MAKE) --no-print-directory top-final top-def sources-check
+	$(MAKE) --no-print-directory -j1 top-final top-def sources-check
 
 signoff-slices:
-	@status=0; $(MAKE) --no-print-directory signoff-slice || status=1; \
-	$(MAKE) --no-print-directory eco-slice eco-slice-views && $(MAKE) --no-print-directory signoff-slice-eco || status=1; \
+	@status=0; $(MAKE) --no-print-directory -j1 signoff-slice || status=1; \
+	$(MAKE) --no-print-directory -j1 eco-slice eco-slice-views && $(MAKE) --no-print-directory -j1 signoff-slice-eco || status=1; \
 	exit $$status
+
+signoff-closed-top:
+	$(MAKE) --no-print-directory -j1 signoff-top
+
+signoff-eco-top-layout:
+	$(MAKE) --no-print-directory -j1 eco-top
+
+signoff-eco-top:
+	$(MAKE) --no-print-directory -j1 signoff-top-eco
+
+own-checks-closed:
+	$(MAKE) --no-print-directory -j1 own-checks
 
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, which the next runs' record check reads.
 SIGNOFF_FLAGS ?=
