@@ -1,41 +1,54 @@
-# Hand-off views of the closed levels, from the layouts and the sign-off runs of make signoff:
-# GDS, LEF, Liberty at SS, TT and FF, the final netlist, SPEF per corner and SDC per mode.
-# None of them is committed.
+# Hand-off views of the closed levels and of the slot offset ECO's levels, from the layouts and
+# the sign-off runs of make signoff: GDS, LEF, Liberty at SS, TT and FF, the final netlist, SPEF
+# per corner and SDC per mode, in build/handoff/closed and build/handoff/eco. None of them is
+# committed.
 
-HANDOFF_DIR := build/handoff/closed
+HANDOFF_ROOT := build/handoff
 HANDOFF_CORNERS := SS TT FF
 
-# One session a mode and corner: $(call view_session,LEVEL,MODE,KIT_CORNER,VIEW,ODB,SPEF,SDC MODEL LEF)
+# One session a mode and corner:
+# $(call view_session,OUT_DIR,LEVEL,SDC_DIR,MODE,KIT_CORNER,VIEW,ODB,SPEF,SDC MODEL LEF,SLICE_VIEWS)
 define view_session
-VIEW_DESIGN=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(4) VIEW_OUT=$(HANDOFF_DIR)/$(1) \
-  VIEW_LIBS='$(call asap7_cells,$(3)) $(SLICE_BANK_LIB) $(if $(filter dmc_top,$(1)),$(SLICE_VIEWS)/dmc_slice_$(4).lib)' \
-  VIEW_ODB=$(5) VIEW_SPEF=$(6) VIEW_WRITE_SDC=$(word 1,$(7)) VIEW_WRITE_MODEL=$(word 2,$(7)) VIEW_WRITE_LEF=$(word 3,$(7)) \
-  $(PNR_EXE) -threads 1 -no_init -exit flow/handoff/views.tcl > $(HANDOFF_DIR)/$(1)/views_$(2)_$(4).log 2>&1 \
-  || { tail -5 $(HANDOFF_DIR)/$(1)/views_$(2)_$(4).log; exit 1; }
+VIEW_DESIGN=$(2) VIEW_MODE=$(4) VIEW_CORNER=$(6) VIEW_OUT=$(1)/$(2) VIEW_SDC_DIR=$(3) \
+  VIEW_LIBS='$(call asap7_cells,$(5)) $(SLICE_BANK_LIB) $(if $(filter dmc_top,$(2)),$(10)/dmc_slice_$(6).lib)' \
+  VIEW_ODB=$(7) VIEW_SPEF=$(8) VIEW_WRITE_SDC=$(word 1,$(9)) VIEW_WRITE_MODEL=$(word 2,$(9)) VIEW_WRITE_LEF=$(word 3,$(9)) \
+  $(PNR_EXE) -threads 1 -no_init -exit flow/handoff/views.tcl > $(1)/$(2)/views_$(4)_$(6).log 2>&1 \
+  || { tail -5 $(1)/$(2)/views_$(4)_$(6).log; exit 1; }
 endef
 
-.PHONY: handoff
-handoff: handoff-tables
-	@for level in dmc_slice dmc_top; do \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    test -s $(SIGNOFF_OUT)/$$level.full/parasitics/$$corner.spef || \
-	      { echo "handoff: no $$corner parasitics in $(SIGNOFF_OUT)/$$level.full; run make signoff first"; exit 1; }; \
-	  done; \
-	done
-	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_DIR)/dmc_slice $(HANDOFF_DIR)/dmc_top
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/dmc_slice.lef $(HANDOFF_DIR)/dmc_slice/
-	cp $(SLICE_VIEWS)/dmc_slice_slow.lib $(SLICE_VIEWS)/dmc_slice_typical.lib $(SLICE_VIEWS)/dmc_slice_fast.lib $(HANDOFF_DIR)/dmc_slice/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/dmc_top/
-	@for level in dmc_slice dmc_top; do for corner in $(HANDOFF_CORNERS); do \
-	  cp $(SIGNOFF_OUT)/$$level.full/parasitics/$$corner.spef $(HANDOFF_DIR)/$$level/$${level}_$$corner.spef; \
+# Every view of one run:
+# $(call handoff_run,NAME,SLICE_RESULTS,TOP_RESULTS,SLICE_VIEWS,SLICE_RUN,TOP_RUN,SLICE_SDC_DIR,TOP_SDC_DIR)
+define handoff_run
+	@for run in $(5) $(6); do for corner in $(HANDOFF_CORNERS); do \
+	  test -s $(SIGNOFF_OUT)/$$run/parasitics/$$corner.spef || \
+	    { echo "handoff: no $$corner parasitics in $(SIGNOFF_OUT)/$$run; run make signoff first"; exit 1; }; \
 	done; done
-	$(call view_session,dmc_slice,func,SS,slow,$(SLICE_RESULTS)/6_final.odb,$(SIGNOFF_OUT)/dmc_slice.full/parasitics/SS.spef,1 0 0)
-	$(call view_session,dmc_slice,shift,SS,slow,$(SLICE_RESULTS)/6_final.odb,$(SIGNOFF_OUT)/dmc_slice.full/parasitics/SS.spef,1 0 0)
-	$(call view_session,dmc_top,func,SS,slow,$(TOP_RESULTS)/6_final.odb,$(SIGNOFF_OUT)/dmc_top.full/parasitics/SS.spef,1 1 1)
-	$(call view_session,dmc_top,func,TT,typical,$(TOP_RESULTS)/6_final.odb,$(SIGNOFF_OUT)/dmc_top.full/parasitics/TT.spef,0 1 0)
-	$(call view_session,dmc_top,func,FF,fast,$(TOP_RESULTS)/6_final.odb,$(SIGNOFF_OUT)/dmc_top.full/parasitics/FF.spef,0 1 0)
-	$(call view_session,dmc_top,shift,SS,slow,$(TOP_RESULTS)/6_final.odb,$(SIGNOFF_OUT)/dmc_top.full/parasitics/SS.spef,1 0 0)
-	@ls -l $(HANDOFF_DIR)/dmc_slice $(HANDOFF_DIR)/dmc_top
+	@rm -rf $(HANDOFF_ROOT)/$(1); mkdir -p $(HANDOFF_ROOT)/$(1)/dmc_slice $(HANDOFF_ROOT)/$(1)/dmc_top
+	cp $(2)/6_final.gds $(2)/6_final.v $(4)/dmc_slice.lef $(HANDOFF_ROOT)/$(1)/dmc_slice/
+	cp $(4)/dmc_slice_slow.lib $(4)/dmc_slice_typical.lib $(4)/dmc_slice_fast.lib $(HANDOFF_ROOT)/$(1)/dmc_slice/
+	cp $(3)/6_final.gds $(3)/6_final.v $(HANDOFF_ROOT)/$(1)/dmc_top/
+	@for corner in $(HANDOFF_CORNERS); do \
+	  cp $(SIGNOFF_OUT)/$(5)/parasitics/$$corner.spef $(HANDOFF_ROOT)/$(1)/dmc_slice/dmc_slice_$$corner.spef; \
+	  cp $(SIGNOFF_OUT)/$(6)/parasitics/$$corner.spef $(HANDOFF_ROOT)/$(1)/dmc_top/dmc_top_$$corner.spef; \
+	done
+	$(call view_session,$(HANDOFF_ROOT)/$(1),dmc_slice,$(7),func,SS,slow,$(2)/6_final.odb,$(SIGNOFF_OUT)/$(5)/parasitics/SS.spef,1 0 0,$(4))
+	$(call view_session,$(HANDOFF_ROOT)/$(1),dmc_slice,$(7),shift,SS,slow,$(2)/6_final.odb,$(SIGNOFF_OUT)/$(5)/parasitics/SS.spef,1 0 0,$(4))
+	$(call view_session,$(HANDOFF_ROOT)/$(1),dmc_top,$(8),func,SS,slow,$(3)/6_final.odb,$(SIGNOFF_OUT)/$(6)/parasitics/SS.spef,1 1 1,$(4))
+	$(call view_session,$(HANDOFF_ROOT)/$(1),dmc_top,$(8),func,TT,typical,$(3)/6_final.odb,$(SIGNOFF_OUT)/$(6)/parasitics/TT.spef,0 1 0,$(4))
+	$(call view_session,$(HANDOFF_ROOT)/$(1),dmc_top,$(8),func,FF,fast,$(3)/6_final.odb,$(SIGNOFF_OUT)/$(6)/parasitics/FF.spef,0 1 0,$(4))
+	$(call view_session,$(HANDOFF_ROOT)/$(1),dmc_top,$(8),shift,SS,slow,$(3)/6_final.odb,$(SIGNOFF_OUT)/$(6)/parasitics/SS.spef,1 0 0,$(4))
+	@ls -l $(HANDOFF_ROOT)/$(1)/dmc_slice $(HANDOFF_ROOT)/$(1)/dmc_top
+endef
+
+.PHONY: handoff handoff-closed handoff-eco
+handoff: handoff-tables
+	$(MAKE) --no-print-directory -j1 handoff-closed handoff-eco
+
+handoff-closed:
+	$(call handoff_run,closed,$(SLICE_RESULTS),$(TOP_RESULTS),$(SLICE_VIEWS),dmc_slice.full,dmc_top.full,constraints/dmc_slice,constraints/dmc_top)
+
+handoff-eco:
+	$(call handoff_run,eco,$(ECO_SLICE_RESULTS),$(ECO_TOP_RESULTS),$(ECO_SLICE_VIEWS),dmc_slice_eco.full,dmc_top_eco.full,constraints/dmc_slice_eco,constraints/dmc_top_eco)
 
 # The slice's pin order and port budgets are committed in doc/generated; they must equal
 # those of the layout and constraints at hand.
@@ -46,6 +59,13 @@ handoff-tables: $(SLICE_RESULTS)/6_final.def
 	@mkdir -p $(HANDOFF_TABLES)
 	python3 flow/handoff/slice_pins.py --def $(patsubst $(CURDIR)/%,%,$(SLICE_RESULTS))/6_final.def \
 	  --out $(HANDOFF_TABLES)/dmc_slice_pins.csv
+	@if [ -s $(ECO_SLICE_RESULTS)/6_final.def ]; then \
+	  python3 flow/handoff/slice_pins.py --def $(patsubst $(CURDIR)/%,%,$(ECO_SLICE_RESULTS))/6_final.def \
+	    --out $(HANDOFF_TABLES)/dmc_slice_eco_pins.csv && \
+	  { cmp -s $(HANDOFF_TABLES)/dmc_slice_eco_pins.csv $(HANDOFF_TABLES)/dmc_slice_pins.csv && \
+	    echo "handoff-tables: the ECO slice's pins equal the closed slice's"; } || \
+	  { echo "handoff-tables: the ECO slice's pins differ from the closed slice's"; exit 1; }; \
+	else echo "handoff-tables: no ECO slice DEF ($(ECO_SLICE_RESULTS)/6_final.def); run make signoff first"; exit 1; fi
 	python3 flow/handoff/slice_budgets.py --out $(HANDOFF_TABLES)/dmc_slice_budgets.csv
 	@for table in dmc_slice_pins dmc_slice_budgets; do \
 	  cmp -s $(HANDOFF_TABLES)/$$table.csv doc/generated/$$table.csv || \

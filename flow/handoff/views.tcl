@@ -10,7 +10,8 @@ set design $::env(VIEW_DESIGN)
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set out_dir $::env(VIEW_OUT)
-foreach path [concat $::env(VIEW_LIBS) $::env(VIEW_ODB) $::env(VIEW_SPEF) constraints/$design/$mode.sdc] {
+set sdc_dir $::env(VIEW_SDC_DIR)
+foreach path [concat $::env(VIEW_LIBS) $::env(VIEW_ODB) $::env(VIEW_SPEF) $sdc_dir/$mode.sdc] {
   if {![file readable $path]} {
     fail "missing input $path"
   }
@@ -23,7 +24,7 @@ read_db $::env(VIEW_ODB)
 read_spef $::env(VIEW_SPEF)
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-read_sdc constraints/$design/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 
 if {$::env(VIEW_WRITE_SDC)} {
