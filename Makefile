@@ -17,7 +17,7 @@ TOP_EARLY_INPUT := $(TOP_NETLIST)
 SIGNOFF_OUT := build/signoff_runs
 
 .PHONY: signoff-closed-top-layout signoff-slices signoff-closed-top signoff-eco-top-layout signoff-eco-top own-checks-closed signoff-slice-eco signoff-top-eco own-checks-eco
-.PHONY: test model bench-slice bench-top four-state early-slice early-top pictures selftests signoff \
+.PHONY: test model bench-slice bench-top four-state early-slice early-top pictures pictures-eco selftests signoff \
   signoff-slice signoff-top own-checks sources-check
 
 # Everything CI runs, in order
@@ -68,6 +68,13 @@ pictures: $(SLICE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 	  PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_BLOCK_DEFS=$(SLICE_RESULTS)/6_final.def \
 	  PICTURE_PNG=$(abspath doc/images/dmc_top_routed.png) \
 	  klayout -zz -r flow/picture.py
+
+# The ECO slice, with the cells that the ECO added in their own colour
+pictures-eco: $(ECO_SLICE_RESULTS)/6_final.gds
+	mkdir -p doc/images
+	PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_LAYERS= PICTURE_SIZE=300x470 \
+	  PICTURE_DEF=$(ECO_SLICE_RESULTS)/6_final.def PICTURE_KEPT_CELLS=$(ECO_SLICE_RESULTS)/eco_closed_cells.txt \
+	  PICTURE_PNG=$(abspath doc/images/dmc_slice_eco_routed.png) klayout -zz -r flow/picture.py
 
 # The closed levels and the slot offset ECO's levels from a clean checkout to GDS, the whole
 # sign-off of each, and the project's own checks of what the sign-off command does not judge.

@@ -7,6 +7,9 @@ import pya
 lefs = os.environ["PICTURE_LEFS"].split()
 wire_layers = os.environ.get("PICTURE_LAYERS", "").split()
 block_defs = os.environ.get("PICTURE_BLOCK_DEFS", "").split()
+# Optional: a file naming the cells of an earlier layout; the other cells, fill and taps aside,
+# are drawn as new ones (the cells that an ECO added)
+kept_cells_file = os.environ.get("PICTURE_KEPT_CELLS", "")
 width, height = (int(value) for value in os.environ["PICTURE_SIZE"].split("x"))
 
 WHITE = 0xffffff
@@ -16,6 +19,7 @@ PARTITION_FRAME = 0x1f3d73
 BANK_COLOR = 0x52648c
 BANK_FRAME = 0x1c2740
 LABEL_COLOR = 0x101c33
+NEW_CELLS_COLOR = 0xe03131
 WIRE_COLORS = [0xae3ec9, 0xf08c00, 0x2b8a3e, 0x1971c2]
 WIRE_OPACITY = 0.4
 MARGIN = 6
@@ -57,7 +61,7 @@ def macros(cell):
 
 def picture_layers(layout):
     roles = {role: layout.layer(pya.LayerInfo("PICTURE_" + role.upper()))
-             for role in ("cells", "partitions", "banks", "labels")}
+             for role in ("cells", "new_cells", "partitions", "banks", "labels")}
     for index in layout.layer_indexes():
         name = layout.get_info(index).name
         if name in wire_layers:
@@ -129,6 +133,7 @@ def render(image, layout, roles, box, top):
     # KLayout has no alpha blending of layers, so each pass is blended here.
     # The wires are kept translucent to leave the floorplan readable.
     passes = [("cells", 0, CELLS_COLOR, 1.0),
+              ("new_cells", 0, NEW_CELLS_COLOR, 1.0),
               ("partitions", 0, PARTITION_COLOR, 1.0),
               ("banks", 0, BANK_COLOR, 1.0)]
     passes += [(name, 0, WIRE_COLORS[number % len(WIRE_COLORS)], WIRE_OPACITY)
@@ -192,8 +197,27 @@ top.shapes(roles["cells"]).insert(pya.Region(die.to_itype(layout.dbu)) - partiti
 top.shapes(roles["partitions"]).insert(partition_region - bank_region)
 top.shapes(roles["banks"]).insert(bank_region)
 
+new_cells = 0
+if kept_cells_file:
+    with open(kept_cells_file) as names:
+        # The database escapes brackets in names, and the DEF reader drops the escapes
+        kept = {line.strip().replace("\\", "") for line in names if line.strip()}
+    for instance in top.each_inst():
+        # Vias are instances too, but only the design's cells carry a name
+        name = instance.property("name")
+        master = instance.cell.name
+        if name is None or master.startswith(("FILLER", "DECAP", "TAPCELL")) or name.replace("\\", "") in kept:
+            continue
+        top.shapes(roles["new_cells"]).insert(instance.dbbox())
+        new_cells += 1
+    print(f"picture: {new_cells} cells not in {kept_cells_file}")
+    if new_cells == 0:
+        raise SystemExit("picture: no new cell found; the kept-cell list or the DEF's names are wrong")
+
 # Legend rows, in a layout of its own where a micron is a pixel
 entries = [("cells", f"{top.name} cells" + (" and channels" if partitions else ""))]
+if new_cells:
+    entries.append(("new_cells", f"cells added by the ECO ({new_cells})"))
 for cell_name in sorted({cell_name for _, _, cell_name in partitions}):
     entries.append(("partitions", f"{cell_name} partition"))
 for cell_name in sorted({cell_name for cell_name, _ in banks}):
