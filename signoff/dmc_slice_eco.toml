@@ -30,6 +30,16 @@ output_ns = [0.0, 0.651]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 12.0
 
+# The ECO's own targets: no cell of the closed slice moves, and the ECO adds at most 5% of the
+# closed slice's 67,098 placed cells (fill and taps aside), so that it stays a local change.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 3354
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.v"]
