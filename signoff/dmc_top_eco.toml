@@ -10,6 +10,24 @@ gds = "build/flow_top/results/asap7/dmc_top/eco/6_final.gds"
 
 # The hardened slice, placed eight times; its views are written by the slice
 # flow one corner a session, from constraints without a driving cell.
+# The top is the closed top's routed database, repaired on the ECO slice's views: its ports,
+# pins, pin order, outline and placement (the slices' places among them) stand, and its logic
+# differs only by the repair's sizes and buffers.
+[frozen]
+start = "build/flow_top/results/asap7/dmc_top/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "logic"]
+reason = "the top's RTL does not change; the slot offset ECO only repairs its timing on the ECO slice's views"
+
+# The ECO's own targets: no cell of the closed top moves, and the repair adds at most 5% of the
+# closed top's 37,693 placed cells.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1884
+
 [[macro]]
 name = "dmc_slice"
 lef = "build/flow_top/slice_eco/dmc_slice.lef"
