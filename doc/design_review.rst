@@ -190,3 +190,41 @@ Second review
        drain, and the cleared copy is replayed before a run can start.
      - ``bench:apb_reset``: after ``presetn`` a run on the cleared
        configuration is checked against the model.
+
+Slot offset change
+------------------
+
+The late change of ``doc/slot_offset.rst`` is kept here in the same form:
+the case that the frozen slice fails, the change and the runs that cover
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - high
+     - Each slave chip starts its chirps a fraction of a slot after the
+       master, and the lag is calibrated per chip apart from the slot
+       schedule. The frozen slice has no place for it. With chip 5 lagging
+       1023/1024 slot, the twiddles of transmitters 15 to 17 are off by
+       8184 phase units (45 degrees) at ``phi_w`` = 8192, and the pair from
+       transmitter 0 to 15 is scored with a separation of 5120 in place of
+       6143. Where the lag is added to a slot time near 32 slots, a sum
+       that wraps moves the transmitter to the start of the frame.
+     - Eight OFFSET words at 0x18 to 0x1F, 10 bits in 1/1024 slot, and
+       ``slot_phase(tx) = min(SLOT[tx] + OFFSET[tx / 3], 32767)`` in the
+       slice alone. The top holds, reads back, replays and refuses them
+       like every other CFG word.
+     - ``slice-bench:offset`` (``offset_one``, ``offset_full``,
+       ``offset_chips``, ``offset_saturate``, then every OFFSET back at
+       0), ``slice-bench:reserved``, ``slice-bench:lastbeat`` (42 cycles
+       with offsets set), ``bench:offset``, ``bench:cfg_midrun``,
+       ``bench:reserved_replay`` and ``bench:apb_reset``. The case
+       generator checks that each of the 80 offset bits, flipped alone,
+       changes an expected beat or record.

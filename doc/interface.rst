@@ -88,6 +88,8 @@ Address    Name        Access  Fields
 0x00C      RANGE       RW      8:0 first range bin, 24:16 last range bin
 0x010      DOPPLER     RW      6:0 first Doppler bin, 22:16 last Doppler bin
 0x400-7FC  CFG[a]      RW      15:0 slice configuration word ``a = paddr[9:2]``
+0x460-47C  OFFSET[c]   RW      CFG[0x18 + c], chip ``c = paddr[4:2]``, ECO
+                               slice only (see below)
 ========== =========== ======= ================================================
 
 All registers reset to 0 on ``presetn``, except that STATUS.REPLAY reads 1
@@ -116,7 +118,7 @@ Write to CFG while CORE_RESET               held copy updated; the slices get
 START while CORE_RESET                      ``apb_pslverr``, no run (CORE_RESET
                                             follows ``rst_n`` by up to 3
                                             ``pclk`` cycles)
-PAIR word with bits 9:0 above 767          ``apb_pslverr``, register unchanged
+PAIR word with bits 9:0 above 767           ``apb_pslverr``, register unchanged
 Read of CFG at any time                     the held copy, at once
 Two CFG writes in a row                     the second waits until the first
                                             has reached the slices
@@ -130,11 +132,19 @@ The same 256 words are held in ``apb_regs`` and in every slice. Reserved words
 are stored and read back by ``apb_regs`` and replayed, and the slices ignore
 them.
 
+The OFFSET words exist only in the slice patched by the slot offset ECO
+(``doc/slot_offset.rst``). The frozen slice ignores 0x18-0x1F like any other
+reserved word. The top is the same for both slices, so OFFSET words are held,
+read back, replayed and refused while BUSY exactly as other CFG words are.
+Bits 15:10 of an OFFSET word are held and read back as written, and the slice
+ignores them.
+
 ============ ============ =====================================================
 Address      Name         Fields
 ============ ============ =====================================================
 0x00-0x17    SLOT[tx]     14:0 firing time of transmitter ``tx``, Q5.10 slots
-0x18-0x1F    reserved
+0x18+c       OFFSET[c]    9:0 chirp start lag of chip ``c``, in 1/1024 slot
+                          (ECO slice only, reserved in the frozen slice)
 0x20+2p      PAIR_A[p]    9:0 element A of pair ``p`` (0 to 767)
 0x21+2p      PAIR_B[p]    9:0 element B of pair ``p`` (0 to 767)
 0x40         HYP_BASE     15:0 phase per slot of hypothesis 0

@@ -58,6 +58,17 @@ place. ``chip(tx) = tx / 3``. The default staggered schedule fires
 transmitter ``3*(j % 8) + j / 8`` in slot ``j``, so ``SLOT[tx] = 1024 *
 (8*(tx % 3) + tx / 3)``.
 
+The slice patched by the slot offset ECO (``doc/slot_offset.rst``) adds the
+start lag of each chip, ``OFFSET[c]`` in 1/1024 slot (0 to 1023), and
+saturates the sum at the largest Q5.10 value::
+
+    slot_phase(tx) = min(SLOT[tx] + OFFSET[chip(tx)], 32767)
+
+For example, OFFSET[5] = 1023 moves transmitter 15 from 5120 to 6143, and
+SLOT[21] = 32000 with OFFSET[7] = 1023 gives 32767, not the 255 that a 15-bit
+wrap would give. With every OFFSET at 0, the ECO slice computes exactly what
+the frozen slice computes.
+
 Pairs
 ~~~~~
 
