@@ -59,10 +59,13 @@ handoff-tables: $(SLICE_RESULTS)/6_final.def
 	@mkdir -p $(HANDOFF_TABLES)
 	python3 flow/handoff/slice_pins.py --def $(patsubst $(CURDIR)/%,%,$(SLICE_RESULTS))/6_final.def \
 	  --out $(HANDOFF_TABLES)/dmc_slice_pins.csv
+	@# The tables differ only in their header line, which names the DEF
 	@if [ -s $(ECO_SLICE_RESULTS)/6_final.def ]; then \
 	  python3 flow/handoff/slice_pins.py --def $(patsubst $(CURDIR)/%,%,$(ECO_SLICE_RESULTS))/6_final.def \
 	    --out $(HANDOFF_TABLES)/dmc_slice_eco_pins.csv && \
-	  { cmp -s $(HANDOFF_TABLES)/dmc_slice_eco_pins.csv $(HANDOFF_TABLES)/dmc_slice_pins.csv && \
+	  tail -n +2 $(HANDOFF_TABLES)/dmc_slice_pins.csv > $(HANDOFF_TABLES)/closed_pins.body && \
+	  tail -n +2 $(HANDOFF_TABLES)/dmc_slice_eco_pins.csv > $(HANDOFF_TABLES)/eco_pins.body && \
+	  { cmp -s $(HANDOFF_TABLES)/eco_pins.body $(HANDOFF_TABLES)/closed_pins.body && \
 	    echo "handoff-tables: the ECO slice's pins equal the closed slice's"; } || \
 	  { echo "handoff-tables: the ECO slice's pins differ from the closed slice's"; exit 1; }; \
 	else echo "handoff-tables: no ECO slice DEF ($(ECO_SLICE_RESULTS)/6_final.def); run make signoff first"; exit 1; fi
