@@ -91,7 +91,7 @@ signoff: slice-final slice-def
 	$(MAKE) --no-print-directory -k -j2 signoff-closed-top signoff-eco-top-layout || failed="$$failed closed-top/eco-top-layout"; \
 	$(MAKE) --no-print-directory -k -j2 signoff-eco-top own-checks-closed || failed="$$failed eco-top/own-checks"; \
 	$(MAKE) --no-print-directory -j1 own-checks-eco || failed="$$failed own-checks-eco"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every run and check passed"
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: no run or check failed (a sign-off run may still end OPEN on its pending list)"
 
 signoff-closed-top-layout:
 	$(MAKE) --no-print-directory -j1 top-final top-def sources-check
