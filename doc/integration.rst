@@ -8,13 +8,21 @@ built in ASAP7 at 1.152 GHz as ``dmc_top``, which reads the cube memory,
 deals whole cells round-robin to eight hardened ``dmc_slice`` partitions and
 gathers their corrected samples and velocity records.
 
-The slice is signed off and the top is not, for the reason given under Open
-items below. What is seen at the ports and registers of both levels is in
+Release 1.0 has two sets of levels. The closed ``dmc_slice`` and
+``dmc_top`` are the design as frozen; the ECO levels ``dmc_slice_eco`` and
+``dmc_top_eco`` add a programmable chirp start offset per chip
+(``doc/slot_offset.rst``) as an ECO on the closed slice, with the top
+repaired on the ECO slice's views. Everything below holds for both unless
+the section on the ECO levels says otherwise. Both slices are signed off,
+and neither top level is, for the reason given under Open items below. What is seen at the ports and registers of both levels is in
 the interface specification (``doc/interface.rst``), and the reasoning
 behind the figures here is in the specification (``doc/specification.rst``).
-Every measured figure names its run. ``dmc_slice.full`` and ``dmc_top.full``
-are the whole sign-off runs behind the README's table of targets and
-results, ``top_tN`` the timing-only runs of the closure record
+Every measured figure names its run. ``dmc_slice.full``, ``dmc_top.full``,
+``dmc_slice_eco.full`` and ``dmc_top_eco.full`` are the whole sign-off runs
+of the ``make signoff`` behind release 1.0 (commit 9c7cbf0,
+``runs/2026-12-25-release-1.0.rst``) and the README's table of targets and
+results; the closed levels' figures there equal those of the clean run of
+138a0e4 named in earlier sections, ``top_tN`` the timing-only runs of the closure record
 (``runs/2026-12-24-closure.rst``). The tools behind each step are listed in
 ``tools/README.rst``.
 
@@ -135,19 +143,17 @@ when the committed files differ from those of the layout it built.
 The static IR drop limit of 3% per rail is shared between the levels,
 because their drops add. Each bank is taken at 3 mW.
 
-================== ======= ============================ ==========================
-Level              Limit   Measured                     Run
-================== ======= ============================ ==========================
-slice              1%      0.34%                        ``dmc_slice.full``
-top                2%      1.61%                        ``dmc_top.full``
-both, per rail     3%      not recorded for these runs  ``make check-ir-sum``
-================== ======= ============================ ==========================
+================== ======= ============================ ============================ =========================================
+Level              Limit   Closed levels                ECO levels                   Run
+================== ======= ============================ ============================ =========================================
+slice              1%      0.34%                        0.35%                        ``dmc_slice.full``, ``dmc_slice_eco.full``
+top                2%      1.61%                        1.61%                        ``dmc_top.full``, ``dmc_top_eco.full``
+both, per rail     3%      1.90% VDD, 1.95% VSS         1.91% VDD, 1.95% VSS         ``make check-ir-sum``
+================== ======= ============================ ============================ =========================================
 
-The sum was last recorded on the first routed pass, at 1.96% for VDD
-(0.438 + 1.521) and 1.92% for VSS (0.340 + 1.576), in the record of that
-pass (``runs/2026-12-24-first-routed-pass.rst``, section Own checks). The
-workload draws 28.4 mW in a slice and 236.7 mW in the whole top at TT
-(``dmc_slice.full``, ``dmc_top.full``).
+The workload draws 28.4 mW in a slice and 236.7 mW in the whole top at TT
+(``dmc_slice.full``, ``dmc_top.full``); the ECO slice draws 28.35 mW
+(``dmc_slice_eco.full``).
 
 Scan and test
 -------------
@@ -168,6 +174,13 @@ A slice holds 9,922 scan flip-flops in its ten chains. The shift
 simulation of the closing runs found 993 flip-flops in the longest slice
 chain and at most 850 in a top chain (``make scan-shift-slice`` and
 ``make scan-shift-top``, README, Targets and results).
+
+The ECO slice holds 10,002: the ECO spliced a run of eight new flip-flops
+into each chain, so eight chains hold 1,000 and two hold 1,001, one over
+this section's bound of 1,000 (an open item below). The chain ports, their
+order and the top's chains are unchanged; ``make own-checks-eco`` shifts
+through every chain of the ECO levels, reading the chains from the ECO
+netlists.
 
 ====== ================================== ============= ==========================
 Mode   ``scan_en``                        ``test_mode`` Clocks
@@ -261,29 +274,67 @@ constraints (``constraints/dmc_top/ports.sdc``) give the pins of the five
 ``pclk`` chains a tenth of ``pclk``'s period, 1 ns, and the other scan and
 test pins a tenth of ``clk``'s.
 
+The ECO levels
+--------------
+
+The ECO slice keeps the closed slice's outline, pins, pin order, abstract
+and supply straps, and no cell of the closed slice moved: the sign-off's
+``[frozen]`` check passes against the closed layout
+(``signoff/dmc_slice_eco.toml``). Its LEF equals the closed slice's, which
+``make eco-top`` checks before it uses the ECO slice, and ``make handoff``
+checks that the two pin tables are equal. Its timing views are written
+again from its own layout, one corner a session; the insertion at the
+registers moves by less than 1 ps (290 ps at SS, 214 ps at TT, 171 ps at
+FF, ``dmc_slice_eco.full``). The port budgets and the feed points of the
+supplies are the closed slice's.
+
+The ECO top is the closed top's routed database repaired on the ECO
+slice's views (one round on sign-off's parasitics, 6 cells added on 12
+nets, none moved), with the ECO slice's GDS merged. Its ports,
+pins, outline, placement and logic but for the repair are the closed top's,
+which its ``[frozen]`` check holds (``signoff/dmc_top_eco.toml``). Flat
+timing of the ECO levels adds the slot offset's two-cycle paths for each
+slice (``constraints/dmc_top_eco``).
+
+New in the ECO slice's configuration space: OFFSET[c] at slice addresses
+0x18 to 0x1F, APB 0x460 to 0x47C (``doc/interface.rst``). The top's RTL is
+unchanged, so software that never writes these words sees the closed
+design's behaviour.
+
 Open items
 ----------
 
 ============================================ ==================================================
 Item                                         State
 ============================================ ==================================================
-Top DRC rules M4.W.3 and M4.S.2              322 markers in ``dmc_top.full``, all inside the
-                                             slices' SRAM banks, which the kit gives without
-                                             layout. Both rules stand in ``signoff/pending``
-                                             with a reason that starts ``tool:``, and
+Top DRC rules M4.W.3 and M4.S.2              322 markers in ``dmc_top.full`` and
+                                             the same 322 in ``dmc_top_eco.full``, all inside
+                                             the slices' SRAM banks, which the kit gives
+                                             without layout. Both rules stand in
+                                             ``signoff/pending`` for both top levels with a
+                                             reason that starts ``tool:``, and
                                              ``check_bank_markers`` holds every marker to a
-                                             bank outline. The slice's own DRC passes.
+                                             bank outline. The slices' own DRC passes. Tried
+                                             again with the sign-off command of release 1.0:
+                                             unchanged. Under ``--release`` it fails both
+                                             top levels.
+ECO slice scan chains                        two chains of 1,001 flip-flops against this
+                                             document's bound of 1,000 (section Scan and
+                                             test). The ECO keeps the slice's pins, so no
+                                             chain could be added; the bound or the chain
+                                             count is to be settled.
+ECO two-cycle paths                          the configuration words reach the slot phase
+                                             registers in two cycles
+                                             (``constraints/dmc_slice_eco/offset.sdc``). The
+                                             rule rests on an assertion run in every bench
+                                             run through the simulator
+                                             (``make eco-multicycle-check``), not on a proof;
+                                             the sign-off command's bench may not bind it.
 Hold cells at the top                        7,950 (1,057 of them SLVT) in ``top_t6`` against
                                              4,757 in ``top_t2``, most at the slice inputs and
                                              the ``pclk`` scan inputs. The growth was not
                                              analysed and stands as a finding for the next
                                              pass (closure record, Clock insertion and hold
                                              cells).
-IR drop of both levels together              not recorded for the closing runs
-Late change, a slot phase offset per chip    not done
-Hand-off views                               ``make handoff`` writes the GDS, LEF, Liberty,
-                                             netlist, SPEF and SDC of both levels into
-                                             ``build/`` (``flow/handoff/handoff.mk``). No set
-                                             of them from the closed run is recorded yet.
-Release 1.0                                  not done
+ATPG                                         not run (section Scan and test).
 ============================================ ==================================================

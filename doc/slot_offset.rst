@@ -118,7 +118,7 @@ bits 9:0, the specification's slot phase becomes::
     slot_phase(tx) = min(SLOT[tx] + OFFSET[tx / 3], 32767)
 
 The sum saturates at 32767 (31 + 1023/1024 slots), the largest Q5.10 value.
-We chose saturation over a wrap and over a wider slot phase for three
+Saturation was chosen over a wrap and over a wider slot phase for three
 reasons:
 
 * ``slot_phase`` stays 15 bits, so the pair separations, the scorer's theta
@@ -220,200 +220,338 @@ File                 Change
 
 The 24 adders sit between the configuration words and the data inputs of
 the ``slot_phase`` multiplexers. The select paths from ``walk_pair`` and
-``generate_tx`` are unchanged, and the new paths start at registers that
-only change while no cell is in flight. They are timed as ordinary
-single-cycle paths, with no exception. No register is added anywhere, so
-the twiddle of transmitter 0 still takes 4 cycles and the latency budget
-of the specification (section Latency) is unchanged. An OFFSET write
-restarts the pair walk like any other write, and the walk takes no longer,
-so the 32-cycle rule for configuration writes holds as before.
+``generate_tx`` are unchanged. No register is added anywhere, so the
+twiddle of transmitter 0 still takes 4 cycles and the latency budget of the
+specification (section Latency) is unchanged. An OFFSET write restarts the
+pair walk like any other write, and the walk takes no longer, so the
+32-cycle rule for configuration writes holds as before.
 
-A count by hand gives about 1,500 new cells (24 saturating adders, 80
-flip-flops, eight clock gates and the decode), some 2% of the slice's 64,485
-placed cells. No synthesis of the patch has been run yet. The 80 flip-flops
-are scan flip-flops and raise the slice's count from 9,922 to 10,002, which
-has a consequence for the chain lengths (see Open questions).
+A 15-bit sum and the 24:1 slot multiplexer behind it do not fit one cycle
+in the cells that the closed slice leaves free (the first ECO attempt missed
+setup by 412 ps, and a prefix adder by 181 ps: ``runs/2026-12-24-slot-offset-eco.rst``).
+The paths from the SLOT and OFFSET words to ``phase_a``, ``phase_b`` and
+``issue_time`` of ``twiddle_gen`` therefore get two cycles
+(``constraints/dmc_slice_eco/offset.sdc``). The words change only through a
+configuration write, and:
+
+* every write restarts the pair walk one cycle after the word changes, and
+  the restart clears ``walk_step``, so a slot phase that the walk takes in
+  the cycle after a write is never used;
+* the generator takes a firing time only while a cell is in flight, and no
+  configuration write reaches a slice then (interface specification,
+  section Slice ports).
+
+Both rules are assertions, ``tb/dmc_eco_checks.sv`` of the patched copy,
+which ``make eco-multicycle-check`` binds into ``twiddle_gen`` in every run
+of both benches, and which ``make eco-checks-selftest`` shows failing on a
+walk step and on an issue one cycle after a write. The sign-off command's
+bench may not bind into the design, so the check runs through the
+simulator beside it.
+
+Synthesis of the patch gives 80 new flip-flops (the OFFSET words), eight
+new clock gates and new fan-in cones for the 45 changed registers: the ECO
+copies 2,001 cells into the closed slice and removes 686 cells of the old
+cones. The 80 flip-flops are scan flip-flops and raise the slice's count
+from 9,922 to 10,002, which has a consequence for the chain lengths (see
+Open questions).
 
 Verification
 ------------
 
+Everything below ran on the patched copy that ``make eco-src`` writes under
+``build/eco/src``, with Verilator as the sign-off command builds it. The
+physical ECO, gate-level simulation and equivalence are not covered here.
+
+Model
+~~~~~
+
+The patched model forms ``slot_phase`` as above. Its tests gain five checks
+derived from the specification: the chip of each transmitter (2 and 3 sit on either side
+of a chip boundary), saturation (31744 + 1023 is 32767 exactly, 31745 + 1023
+saturates, 32767 + 1 saturates), bits 15:10 ignored, the example separations
+5120 and 6143, and a twiddle shift of 8184 for chip 5 alone at ``phi_w`` =
+8192. ``make eco-model`` passes all 17 tests and the generator's ``--check``.
+Run against the frozen model, four of the five new tests fail, as they
+should. The fifth (bits 15:10 ignored) passes there too, because the frozen
+model ignores the whole word. ``make model`` on the frozen tree still passes.
+
 Cases
 ~~~~~
 
-The patched case generator writes the new cases from the patched model. For
-``offset_one``, ``offset_full`` and ``offset_chips`` it asserts that flipping
-any one of the 80 offset bits changes at least one expected beat or record,
-so that a fault on any bit of any chip shows in the bench.
+The patched generator writes five new cases and changes ``reserved``. Every
+other case's files are byte for byte those of the frozen tree, since their
+OFFSET words are 0. ``offset_one`` and ``offset_full`` keep the other 248
+words of ``stagger``, which the generator asserts, so that the top bench can
+turn ``stagger`` into ``offset_full`` with the eight OFFSET writes alone.
 
-=================== ===========================================================
-Case                Configuration and the generator's own check
-=================== ===========================================================
-``offset_one``      staggered schedule with pairs across chips, every OFFSET at
-                    1 (1/1024 slot)
-``offset_full``     the same with every OFFSET at 1023 (1023/1024 slot)
-``offset_chips``    a different offset on every chip, 0 on chip 0, 1 and 1023
-                    among the others, and every chip in at least two pairs
-                    with another chip, so that each offset moves ``D``
-``offset_saturate`` slot times of chips 6 and 7 above 31 slots, one at 32767,
-                    with offsets of 1 and 1023. At least three transmitters
-                    saturate, and the generator checks that wrapped sums would
-                    give a different output
-``offset_lastbeat`` the ``lastbeat`` case with every OFFSET at 1023
-``reserved``        changed, because 0x18-0x1F are no longer reserved. The
-                    OFFSET words carry an offset per chip in bits 9:0 and
-                    random bits 15:10, the words at 0x43-0xFF stay random,
-                    and the output must equal that of the clean
-                    configuration with the same offsets
-=================== ===========================================================
+=================== ===== ====================================================
+Case                Cells Configuration and the generator's own check
+=================== ===== ====================================================
+``offset_one``      8     ``stagger`` with every OFFSET at 1. Each of the 80
+                          offset bits, flipped alone, changes an expected beat
+                          or record (by cell 6 at the latest)
+``offset_full``     8     the same with every OFFSET at 1023, same check (by
+                          cell 6)
+``offset_chips``    16    OFFSET 0, 1023, 1, 700, 341, 86, 512 and 955 on
+                          chips 0 to 7, and 16 pairs across chips. Every chip
+                          is in at least two pairs and is the late element
+                          more often than the early one, or less, so that the
+                          separation sum (141,245) moves with every offset.
+                          Same bit check (by cell 7)
+``offset_saturate`` 8     chips 6 and 7 at 31,750 to 32,767 with OFFSET[6] =
+                          1 and OFFSET[7] = 1023, so that transmitters 19, 21,
+                          22 and 23 saturate. A 15-bit wrap in their place,
+                          or any of the 15 bounds one bit below 32767, changes
+                          the output
+``offset_lastbeat`` 8     the ``lastbeat`` pairs and schedule with every OFFSET
+                          at 1023
+``reserved``        8     a random offset on every chip, random bits 15:10 in
+                          the OFFSET words and random words at 0x43-0xFF. The
+                          output equals that of the clean configuration with
+                          the same offsets
+=================== ===== ====================================================
 
-Offsets of 0 stay covered by every existing case, whose OFFSET words are 0,
-and by the runs below that write them back to 0 after nonzero values.
+In ``reserved`` and the four new cases with targets, the true hypothesis
+wins in every cell. The bit check rests on the twiddle step, 64 phase units
+at a ``TWIDDLE_WIDTH`` of 10, so a change of width needs the cases generated
+and checked again. The generator's checks have been seen to fail. With the first seed and Doppler
+bins tried, flipping bit 0 of chip 4 in ``offset_one`` changed no output,
+and in ``offset_saturate`` a bound of 32766 gave the same output as 32767.
+The cases use seeds and bins for which both checks pass.
 
 Bench runs
 ~~~~~~~~~~
 
-Runs are named as in the Testbenches document, ``bench:RUN`` for the top
-and ``slice-bench:RUN`` for the slice. To keep the top bench's time, the
-offsets ride on its existing runs where they fit.
+Runs are named as in the Testbenches document, ``bench:RUN`` for the top and
+``slice-bench:RUN`` for the slice. Sign-off takes twelve runs a bench at
+most, and both benches had twelve. The slice's ``zero`` run is therefore the
+last part of ``slice-bench:offset``, and the top's ``extreme`` run the last
+part of ``bench:stalls``, each with its own settings as before. Both benches
+now read their cases from ``build/eco/src/tests/cases``.
 
 =========================== ===================================================
 Run                         What it covers
 =========================== ===================================================
-``slice-bench:offset``      ``offset_one``, ``offset_full``, ``offset_chips``
-                            and ``offset_saturate`` in turn, the configuration
-                            written between cases without a reset, then every
-                            OFFSET written back to 0 and ``stagger`` checked
-``slice-bench:lastbeat``    adds ``offset_lastbeat`` and prints
-                            ``latency_cycles``
+``slice-bench:offset``      ``offset_one``, ``offset_full``, ``offset_chips``,
+                            ``offset_saturate``, ``stagger`` (every OFFSET
+                            back at 0) and ``zero``, with no reset between
+                            them. Each configuration is written once the next
+                            cell is allowed, so that its first cell follows
+                            the last write while the pair table is walked
+                            again, as after a reset
+``slice-bench:workload``    adds ``offset_lastbeat`` after the power window,
+                            so that ``latency_cycles`` is measured with
+                            offsets set
+``slice-bench:lastbeat``    adds ``offset_lastbeat`` and prints the worst
+                            ``latency_cycles`` of both cases
 ``slice-bench:reserved``    the changed ``reserved`` case
-``bench:offset``            ``offset_chips`` written through APB with bits
-                            15:10 set in four OFFSET words, every OFFSET word
-                            read back, a checked run, a checked run of
-                            ``offset_saturate``, then every OFFSET written to
-                            0 and a checked run of ``stagger``
-``bench:cfg_midrun``        adds an OFFSET write in mid-run, which must end
-                            with ``apb_pslverr`` and leave the readback and
-                            the rest of the run unchanged, and the same write
-                            once BUSY has cleared, which the next run must use
-``bench:reserved_replay``   the changed ``reserved`` case, with an OFFSET write
-                            during CORE_RESET kept in the held copy, a core
-                            reset alone, readback during the replay and a run
-                            checked with the offsets that were held and
-                            replayed
-``bench:apb_reset``         starts from ``offset_chips``, so the readback of
-                            zeros and the run on the cleared configuration
-                            show that ``presetn`` clears the offsets
+``bench:offset``            ``offset_chips`` written during the power-up reset
+                            with bits 15:10 set in the words of chips 0, 2, 5
+                            and 7, the eight OFFSET words read back during the
+                            replay, a checked run, a checked run of
+                            ``offset_saturate``, then ``stagger`` with every
+                            OFFSET written back to 0, read back and checked
+``bench:cfg_midrun``        the eight OFFSET words written as 1023 in mid-run
+                            of ``stagger``, each ending with ``apb_pslverr``
+                            and reading back 0 while the run goes on
+                            unchanged. After the last run the same writes are
+                            taken, and the next run is checked as
+                            ``offset_full``
+``bench:reserved_replay``   the changed ``reserved`` case with HYP_STEP and
+                            OFFSET[5] held wrong after power-up, both written
+                            right during the core reset alone (the bench
+                            checks that CORE_RESET is still set after them),
+                            and a run checked with the held and replayed
+                            values
+``bench:apb_reset``         ``presetn`` in mid-run of ``offset_chips``,
+                            readback of zeros, the run on the cleared
+                            configuration (``zero``), then a ``fracslot`` run.
+                            The ``zero`` case has every phase rate at 0, so it
+                            does not depend on the offsets. ``fracslot`` has
+                            OFFSET words of 0, which are not written again, so
+                            its run passes only if the replay after
+                            ``presetn`` cleared the slices' offsets
+``bench:stalls``            adds the former ``extreme`` run at its end
 =========================== ===================================================
 
-The latency goal stays at 72 cycles. Since the change adds no register on
-the path, ``slice-bench:lastbeat`` should measure the frozen design's 42
-cycles with the offsets set, and any other figure means that the patch
-touched the path.
-
-Mutants
+Results
 ~~~~~~~
 
-The sign-off command draws its own mutants from the patched RTL. The cases
-are built so that each of these faults on the new logic fails at least one
-run, whichever of them the draw includes.
+The figures below come from the whole sign-off runs of both ECO levels in
+one ``make signoff`` of a clean clone at commit 9c7cbf0
+(``dmc_slice_eco.full`` and ``dmc_top_eco.full``, record
+``runs/2026-12-25-release-1.0.rst``).
 
-=================================================== ===========================
-Fault                                               Caught by
-=================================================== ===========================
-offset not added, or subtracted                     every offset case
-offset added in the pair walk only, or in the       ``offset_chips`` (beats or
-generator only                                      records)
-chip taken as ``tx % 8``, or a chip boundary one    ``offset_chips``
-transmitter off
-OFFSET word decoded one address off, or two chips   ``offset_chips``
-sharing a word
-any offset bit stuck at 0 or 1                      the bit-flip rule of
-                                                    ``offset_one``,
-                                                    ``offset_full`` and
-                                                    ``offset_chips``
-an OFFSET word's clock gate stuck open or shut      every offset case
-bits 15:10 taken into the sum                       ``reserved``
-a wrap in place of saturation, or a different       ``offset_saturate``
-saturation bound
-=================================================== ===========================
+================ ======================================= =======================================
+Check            ``dmc_slice_eco``                       ``dmc_top_eco``
+================ ======================================= =======================================
+bench            12 of 12 runs pass                      12 of 12 runs pass
+coverage         lines and branches 100%                 lines and branches 100%
+mutants (all)    29 of 30                                29 of 30
+mutants (contr.) 18 of 20                                20 of 20
+figures          ``latency_cycles`` 42,                  ``cycles_per_cell`` 96
+                 ``cycles_per_cell`` 768
+================ ======================================= =======================================
+
+The two-cycle check is not part of these runs, since the sign-off command's
+bench may not bind into the design. ``make eco-multicycle-check`` runs it in
+every run of both benches through the simulator (24 runs, all passing in
+the same ``make signoff``), and ``make eco-checks-selftest`` sees it fail on
+a walk step and on an issue one cycle after a write. The check counts a
+configuration bit as changed when it is known and differs from its last
+value, an unknown one included. An earlier form counted no change while any
+bit of the words was unknown, which could have turned the check off in a
+run that leaves a word unwritten; it was replaced before these runs.
+
+The latency runs measure 42 cycles with every OFFSET at 1023, the frozen
+design's figure.
+
+The survivors are the frozen levels' own, and no run within the interface's
+rules reaches them:
+
+========= ================================================= ============================================
+Level     Mutant                                            Why no run reaches it
+========= ================================================= ============================================
+slice     25: ``select_valid`` stuck at 1 for               ``select_slot`` changes only after the next
+          ``slot_held`` in ``residual_est``                 cell's first beat, at least 672 cycles after
+                                                            the last beat, long after the velocity left
+slice     93: ``cell_start`` stuck at 1 for ``slot_tag``    the slot that the write moves to holds the
+          in ``rec_stage``                                  oldest cell, whose record is already in the
+                                                            output register or gone
+slice     95: the clock gate of ``twiddle_gen`` always on   every register behind it either holds its
+                                                            value or is read only while it is enabled
+top       18: ``scorer_rst_n`` of slice 1 stuck at 1        the scorer's flags are a 6-stage shift
+                                                            register fed from units that are reset, so
+                                                            they clear within the 16-cycle minimum reset
+========= ================================================= ============================================
+
+A fourth slice survivor of the first run, 29 (bit 11 of the constant in
+``pair_tap``'s pick), was caught by ``zero`` in the frozen sign-off and
+escaped once ``zero`` was folded into ``slice-bench:offset``. The mutant
+drops a pair that completes while the pair table is walked, and the first
+``zero`` cell came only after the walk had ended. The run now waits for the
+input rule before it writes, and the mutant hangs it (second sign-off run of
+``dmc_slice_eco``, and a scratch build with the mutant planted in the source).
+
+Faults on the new logic
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command draws its own mutants, and none of the 50 fell on the
+new logic. Each fault below was therefore planted in a scratch copy
+of the patched RTL (not part of the patch), and the slice bench was built
+and run with ``tb/run.sh slice offset reserved lastbeat fracslot``.
+
+=============================================== ==================================
+Fault                                           Failing slice runs
+=============================================== ==================================
+offset not added, or subtracted                 offset, reserved, lastbeat
+offset in the pair walk only                    offset, reserved, lastbeat
+offset in the generator only                    offset, reserved
+chip taken as ``tx % 8``                        offset, reserved
+chip boundary one transmitter off               offset, reserved
+wrap in place of saturation                     offset
+saturation at 32766                             offset
+OFFSET decoded one address up                   offset, reserved, lastbeat, fracslot
+chip 3 reading chip 2's word                    offset, reserved
+an OFFSET clock gate always open                offset, reserved, lastbeat, fracslot
+an OFFSET clock gate always shut                offset, reserved, lastbeat
+bits 15:10 taken into the sum                   reserved
+bit 0 of chip 4 stuck at 0                      offset, lastbeat
+bit 0 of chip 1 stuck at 0                      offset, lastbeat
+bit 0 of chip 0 stuck at 1                      offset, reserved, lastbeat, fracslot
+bit 9 of chip 7 stuck at 1                      offset, lastbeat, fracslot
+an OFFSET word that ignores a write of 0        offset
+=============================================== ==================================
+
+Three faults were also built into the top bench (``tb/run.sh top`` with the
+runs named), to see the new top checks fail:
+
+=============================================== ============================================
+Fault                                           Failing top runs
+=============================================== ============================================
+offset not added                                offset, cfg_midrun, reserved_replay,
+                                                apb_reset
+the replay in ``cfg_bcast`` skips 0x18-0x1F     offset, reserved_replay, apb_reset
+                                                (cfg_midrun passes, as it has no replay)
+an OFFSET word that ignores a write of 0        offset (at ``stagger``) and apb_reset,
+                                                where the ``zero`` run passes and the
+                                                ``fracslot`` run after it fails
+=============================================== ============================================
 
 Implementation as an ECO
 ------------------------
 
 The frozen design stays as it is, so that make still rebuilds the closed
 databases from the frozen RTL and scripts. Every RTL, model, case and bench
-change is one patch, ``eco/slot_offset.patch``, which make applies to a copy
-of the checkout under ``build/eco``. The ECO's design descriptions list the
-patched files and the new runs.
+change is one patch, ``eco/slot_offset.patch``, which ``make eco-src``
+applies to a copy of the checkout under ``build/eco/src``. The ECO's design
+descriptions (``designs/dmc_slice_eco.json``, ``designs/dmc_top_eco.json``)
+list the patched files and the new runs.
 
-The ECO stage is a script on the closed, routed slice. It writes a new flow
-variant, so the closed database is kept, and takes these steps:
+The ECO stage (``flow/eco``) is a script on the closed slice's final,
+routed database. It writes a flow variant of its own (``eco``), so the
+closed database is kept, and takes these steps:
 
 #. Synthesize the patched RTL with the slice's own synthesis settings.
 #. Read the closed slice's final database and remove its fillers.
 #. Bring the fan-in cones of the changed registers into the database, with
-   registers matched by name. These are ``phase_a``, ``phase_b`` and
-   ``issue_time`` in ``u_twiddle_gen`` and the new OFFSET words and their
-   clock gates in ``u_cfg_regs``. The cells of the old cones that are left
-   without a load are removed.
-#. Place the new cells in free space near their cones with every other cell
-   held. The new clock gates join the nearest leaf of the register tree that
-   no clock gate lies behind, as the banks do, and the new flip-flops are
-   spliced into the nearest scan links, eight to a chain.
-#. Route incrementally, so that only nets whose pins changed are routed
-   again, then repair setup and hold on sign-off's own parasitics at the
-   slow and fast corners, fill, and write the database, DEF and GDS.
+   registers and ports matched by name (``flow/eco/eco_cones.py``). These
+   are ``phase_a``, ``phase_b`` and ``issue_time`` in ``u_twiddle_gen`` and
+   the new OFFSET words and their clock gates in ``u_cfg_regs``. The cells
+   of the old cones that are left without a load are removed.
+#. Place the new cells by a global placement of their own, with every cell
+   of the closed slice held, and legalise them with the closed cells locked.
+   The new clock gates (ICGx4, since each drives ten registers with no
+   buffer behind it) take the clock net of the nearest configuration word's
+   gate; each new flip-flop takes its scan enable from the nearest closed
+   flip-flop; and each of the ten chains gets a run of eight new
+   flip-flops, spliced in ahead of its flop nearest to them, with a buffer
+   at both ends of the run.
+#. Repair setup and hold on the closed slice's sign-off parasitics with the
+   closed cells held, route the changed nets incrementally, then run one
+   more repair round on the ECO slice's own sign-off parasitics (closed
+   cells held but for threshold swaps), fill, and write the database, DEF
+   and GDS.
 
 Each ECO level has its own sign-off configuration, ``dmc_slice_eco`` and
-``dmc_top_eco``. Each includes the same locked limits as its frozen level,
+``dmc_top_eco``. Each includes the same locked limits as its closed level,
 names the ECO's outputs as its files and the patched RTL's netlist for
-equivalence, and keeps the frozen level's goals (768 and 96 cycles per cell,
-72 cycles of latency measured with offsets set, and the die areas at RTL
-freeze). The ``[frozen]`` table compares each level with its closed layout.
+equivalence, and keeps the closed level's goals (768 and 96 cycles per
+cell, 72 cycles of latency measured with offsets set). The slice's
+``[frozen]`` table (``signoff/dmc_slice_eco.frozen.toml``, generated by
+``flow/eco/frozen_table.py`` from the stage's list of removed cells, and
+checked against the layout by ``make eco-frozen-check``) compares the ECO
+slice with the closed slice: ports, pins, pin order, outline, placement
+and clock tree, with the new OFFSET registers and gates and the 686
+removed cells as its exceptions.
 
-=========== ============================================ =========================================
-Setting     ``dmc_slice_eco``                            ``dmc_top_eco``
-=========== ============================================ =========================================
-start       the closed slice's final database            the closed top's final database
-keep        ports, pins, pin order, outline, placement   ports, logic, pins, pin order, outline
-            and clock tree
-except      the removed cells of the old cones           none
-            (placement) and the new flip-flops and
-            clock gates (clock tree), by the names
-            that the first run prints, each with its
-            reason
-=========== ============================================ =========================================
-
-The top is then built again by its own unchanged flow on the ECO slice's
-LEF, Liberty and GDS, and its sign-off simulates the patched slice RTL.
-Because the slice keeps its outline, pins and supply straps, the top's
-floorplan and the committed feed points of both levels stay valid, which
-make's check of the feed points confirms. Flat timing of both levels, the
-scan shift through every chain, the four-state simulation and the other own
-checks run again on the ECO layouts, and the hand-off views are written from
-them. None of this has been run.
+The top's RTL and netlist do not change, and the ECO slice keeps its
+outline, pins and abstract (``make eco-top`` fails if the ECO slice's LEF
+differs from the closed slice's). The closed top's routed database is
+therefore taken as it is and repaired on the ECO slice's timing views, in
+one round on sign-off's parasitics as the closed top's second repair, and
+its GDS merges the ECO slice's GDS. Flat timing of both levels (with the
+two-cycle paths in ``constraints/dmc_top_eco``), the scan shift through
+every chain, the four-state simulation and the other own checks run again
+on the ECO layouts (``make own-checks-eco``), and ``make handoff`` writes
+the ECO run's views beside the closed run's. The runs and their figures are
+in ``runs/2026-12-24-slot-offset-eco.rst``.
 
 Open questions
 --------------
 
-* The documents don't say which chip is the master. The cases put chip 0 at
-  offset 0, but all eight registers behave alike, so the hardware does not
+* The documents don't say which chip is the master. ``offset_chips`` puts
+  chip 0 at offset 0, but all eight registers behave alike, so the hardware does not
   depend on the answer. A lag of one slot or more, or a lead, can't be
   expressed.
-* With 10,002 scan flip-flops on ten chains, at least two chains hold 1,001,
-  while the interface specification (section Scan ports of the top) and the
-  integration notes (section Scan and test) allow no chain over 1,000. The
-  ECO keeps the slice's pins, so it can't add a chain. Either the bound is
-  raised to 1,001 for the ECO slice, which lengthens the shift by eight
-  cycles, or flip-flops have to be found elsewhere.
+* With 10,002 scan flip-flops on ten chains, two chains hold 1,001 and
+  eight hold 1,000, while the interface specification (section Scan ports
+  of the top) and the integration notes (section Scan and test) allow no
+  chain over 1,000. The ECO keeps the slice's pins, so it can't add a
+  chain. This stays open: either the bound is raised to 1,001 for the ECO
+  slice, which lengthens the shift by one cycle, or flip-flops have to be
+  found elsewhere.
 * Software could be stopped from writing a SLOT and OFFSET whose sum
   saturates, as PAIR words above 767 are refused, but that check belongs in
   ``apb_regs`` and the top's RTL does not change. Saturation in the slice is
   therefore the only guard.
-* The specification (section Processing of a cell) gives ``TWIDDLE_WIDTH``
-  as 12, while the slice package sets 10 and the model reads the package.
-  The new cases follow the package, where a twiddle step is 64 phase units,
-  and the bit-flip rule depends on that step.
-* The interface specification describes the frozen slice, where 0x18-0x1F
-  are reserved. It is not yet decided whether its tables take the OFFSET
-  rows when the ECO lands or this document stands for the ECO slice.

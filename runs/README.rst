@@ -53,3 +53,22 @@ dmc_slice.full  PASS             +22.9        +4.9         clean make signoff   
 dmc_top.full    OPEN (drc)       +0.8         +4.6         clean make signoff; M4 markers in the banks only 138a0e4
 =============== ================ ============ ============ ================================================ ===========
 
+
+Slot offset ECO and release 1.0 (``2026-12-24-slot-offset-eco.rst``,
+``2026-12-25-release-1.0.rst``): the whole runs of one ``make signoff
+SIGNOFF_FLAGS=--record`` of a clean clone at commit 9c7cbf0 (``.full``),
+and ``signoff run --release`` on its layouts (``.release``, from the commit
+named). Setup at SS and hold at the worst corner in ps.
+
+====================== ================ ============ ============ ======================================== ============
+Run                    Verdict          Setup (ps)   Hold (ps)    Note                                     Commit
+====================== ================ ============ ============ ======================================== ============
+dmc_slice.full         PASS             +22.9        +4.9         figures equal those of 138a0e4           9c7cbf0
+dmc_top.full           OPEN (drc)       +0.8         +4.6         322 M4 markers in the banks, pending     9c7cbf0
+dmc_slice_eco.full     PASS             +22.9        +13.1        3,279 cells added, none moved            9c7cbf0
+dmc_top_eco.full       OPEN (drc)       +0.8         +4.6         the same 322 markers, pending            9c7cbf0
+dmc_slice.release      PASS             +22.9        +4.9         record 18 of 18                          891b110
+dmc_slice_eco.release  PASS             +22.9        +13.1        record 19 of 19, frozen and targets      891b110
+dmc_top.release        none             +0.8         +4.6         stopped before DRC, 24 checks passed     b912a7b
+dmc_top_eco.release    not run                                    not run: its record came last
+====================== ================ ============ ============ ======================================== ============
