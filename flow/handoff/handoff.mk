@@ -6,14 +6,14 @@
 HANDOFF_ROOT := build/handoff
 HANDOFF_CORNERS := SS TT FF
 
-# One session a mode and corner:
+# One session a mode and corner, and a timing model in a session of its own:
 # $(call view_session,OUT_DIR,LEVEL,SDC_DIR,MODE,KIT_CORNER,VIEW,ODB,SPEF,SDC MODEL LEF,SLICE_VIEWS)
 define view_session
 VIEW_DESIGN=$(2) VIEW_MODE=$(4) VIEW_CORNER=$(6) VIEW_OUT=$(1)/$(2) VIEW_SDC_DIR=$(3) \
   VIEW_LIBS='$(call asap7_cells,$(5)) $(SLICE_BANK_LIB) $(if $(filter dmc_top,$(2)),$(10)/dmc_slice_$(6).lib)' \
   VIEW_ODB=$(7) VIEW_SPEF=$(8) VIEW_WRITE_SDC=$(word 1,$(9)) VIEW_WRITE_MODEL=$(word 2,$(9)) VIEW_WRITE_LEF=$(word 3,$(9)) \
-  $(PNR_EXE) -threads 1 -no_init -exit flow/handoff/views.tcl > $(1)/$(2)/views_$(4)_$(6).log 2>&1 \
-  || { tail -5 $(1)/$(2)/views_$(4)_$(6).log; exit 1; }
+  $(PNR_EXE) -threads 1 -no_init -exit flow/handoff/views.tcl > $(1)/$(2)/views_$(4)_$(6)$(if $(filter 1,$(word 2,$(9))),_model).log 2>&1 \
+  || { tail -5 $(1)/$(2)/views_$(4)_$(6)$(if $(filter 1,$(word 2,$(9))),_model).log; exit 1; }
 endef
 
 # Every view of one run:
@@ -33,7 +33,8 @@ define handoff_run
 	done
 	$(call view_session,$(HANDOFF_ROOT)/$(1),dmc_slice,$(7),func,SS,slow,$(2)/6_final.odb,$(SIGNOFF_OUT)/$(5)/parasitics/SS.spef,1 0 0,$(4))
 	$(call view_session,$(HANDOFF_ROOT)/$(1),dmc_slice,$(7),shift,SS,slow,$(2)/6_final.odb,$(SIGNOFF_OUT)/$(5)/parasitics/SS.spef,1 0 0,$(4))
-	$(call view_session,$(HANDOFF_ROOT)/$(1),dmc_top,$(8),func,SS,slow,$(3)/6_final.odb,$(SIGNOFF_OUT)/$(6)/parasitics/SS.spef,1 1 1,$(4))
+	$(call view_session,$(HANDOFF_ROOT)/$(1),dmc_top,$(8),func,SS,slow,$(3)/6_final.odb,$(SIGNOFF_OUT)/$(6)/parasitics/SS.spef,1 0 1,$(4))
+	$(call view_session,$(HANDOFF_ROOT)/$(1),dmc_top,$(8),func,SS,slow,$(3)/6_final.odb,$(SIGNOFF_OUT)/$(6)/parasitics/SS.spef,0 1 0,$(4))
 	$(call view_session,$(HANDOFF_ROOT)/$(1),dmc_top,$(8),func,TT,typical,$(3)/6_final.odb,$(SIGNOFF_OUT)/$(6)/parasitics/TT.spef,0 1 0,$(4))
 	$(call view_session,$(HANDOFF_ROOT)/$(1),dmc_top,$(8),func,FF,fast,$(3)/6_final.odb,$(SIGNOFF_OUT)/$(6)/parasitics/FF.spef,0 1 0,$(4))
 	$(call view_session,$(HANDOFF_ROOT)/$(1),dmc_top,$(8),shift,SS,slow,$(3)/6_final.odb,$(SIGNOFF_OUT)/$(6)/parasitics/SS.spef,1 0 0,$(4))

@@ -17,8 +17,21 @@ foreach path [concat $::env(VIEW_LIBS) $::env(VIEW_ODB) $::env(VIEW_SPEF) $sdc_d
   }
 }
 
+# A timing model would count the ports' driving cells into every arc, so a model is written in
+# a session of its own, in which the constraints' set_driving_cell is read and dropped.
+if {$::env(VIEW_WRITE_MODEL) && ($::env(VIEW_WRITE_SDC) || $::env(VIEW_WRITE_LEF))} {
+  fail "a timing model is written in a session of its own"
+}
+
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
+}
+if {$::env(VIEW_WRITE_MODEL)} {
+  rename set_driving_cell sdc_set_driving_cell
+  proc set_driving_cell {args} {
+    incr ::dropped_driving_cells
+  }
+  set ::dropped_driving_cells 0
 }
 read_db $::env(VIEW_ODB)
 read_spef $::env(VIEW_SPEF)
@@ -31,10 +44,11 @@ if {$::env(VIEW_WRITE_SDC)} {
   write_sdc $out_dir/${design}_$mode.sdc
 }
 
-# The model would count the ports' driving cells into every arc, so the strongest buffer
-# stands in for them.
 if {$::env(VIEW_WRITE_MODEL)} {
-  set_driving_cell -lib_cell BUFx24_ASAP7_75t_R -pin Y [all_inputs]
+  if {$::dropped_driving_cells == 0} {
+    fail "the constraints of mode $mode set no driving cell to drop"
+  }
+  puts "views: $::dropped_driving_cells set_driving_cell dropped for the timing model"
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
 }
