@@ -317,7 +317,9 @@ Top DRC rules M4.W.3 and M4.S.2              322 markers in ``dmc_top.full`` and
                                              bank outline. The slices' own DRC passes. Tried
                                              again with the sign-off command of release 1.0:
                                              unchanged. Under ``--release`` it fails both
-                                             top levels.
+                                             top levels (``dmc_top.release`` and
+                                             ``dmc_top_eco.release``, SIGNOFF FAIL with DRC
+                                             the only failed check).
 ECO slice scan chains                        two chains of 1,001 flip-flops against this
                                              document's bound of 1,000 (section Scan and
                                              test). The ECO keeps the slice's pins, so no

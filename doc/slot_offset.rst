@@ -380,7 +380,12 @@ Results
 The figures below come from the whole sign-off runs of both ECO levels in
 one ``make signoff`` of a clean clone at commit 9c7cbf0
 (``dmc_slice_eco.full`` and ``dmc_top_eco.full``, record
-``runs/2026-12-25-release-1.0.rst``).
+``runs/2026-12-25-release-1.0.rst``). The whole run of the ECO slice ended
+SIGNOFF PASS, and that of the ECO top SIGNOFF OPEN with DRC its only open
+check (the bank markers of ``signoff/pending``). Their release runs on the
+same layouts: ``dmc_slice_eco.release`` SIGNOFF PASS (891b110),
+``dmc_top_eco.release`` SIGNOFF FAIL with DRC the only failed check
+(81427a6). The ECO slice is signed off; the ECO top is not.
 
 ================ ======================================= =======================================
 Check            ``dmc_slice_eco``                       ``dmc_top_eco``

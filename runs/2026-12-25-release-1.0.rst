@@ -4,9 +4,10 @@ Release 1.0
 This record covers the runs behind release 1.0: one ``make signoff`` of a
 clean clone with the figures recorded, the own checks of the same make, the
 hand-off views written from its layouts, and ``signoff run --release`` on
-the configurations over those layouts. The release runs of both slices
-passed; those of the two top levels were not completed (section What ran). The ECO stage itself and its
-attempts are in ``2026-12-24-slot-offset-eco.rst``.
+all four configurations over those layouts. The release runs of both
+slices passed; those of both top levels ended SIGNOFF FAIL on DRC alone,
+the open item of ``signoff/pending``. The ECO stage itself and its attempts
+are in ``2026-12-24-slot-offset-eco.rst``.
 
 What ran
 --------
@@ -26,19 +27,23 @@ What ran
 #. ``signoff run signoff/NAME.toml --release`` on the same build folder,
    so on the layouts, parasitics and views of step 1 (``NAME.release``),
    from checkouts of later commits. Between 9c7cbf0 and those commits only
-   the ECO levels' configurations changed in what the sign-off reads: the
-   ECO top gained its ``[frozen]`` table and both ECO levels their own
-   targets (1ff720f, b345a7b). The two slices ran at 891b110, side by side
-   at ``-j 4``, and passed. The closed top's run started at b912a7b, also
-   at ``-j 4``, beside the ECO top's whole run of step 1; after 48 minutes
-   it had passed 24 checks (lock to IR drop) and its DRC had read 26 of 520
-   windows at one window at a time, which would have ended some two hours
-   later, past this session. It was stopped there, so it has no verdict.
-   The ECO top's release run could only start once its figures were
-   recorded (step 2), and was not run.
-#. ``make handoff-closed``, ``make handoff-eco`` and ``make
-   handoff-tables`` from that checkout on the same build (step 1's
-   layouts and parasitics).
+   the ECO levels' configurations and the record changed in what the
+   sign-off reads: the ECO top gained its ``[frozen]`` table and both ECO
+   levels their own targets (1ff720f, b345a7b), and the ECO levels'
+   figures were recorded (891b110, 16501bc). The two slices ran at
+   891b110, side by side at ``-j 4``, and passed. A first release run of
+   the closed top, at b912a7b beside the ECO top's whole run, was stopped
+   after 48 minutes before its DRC, for want of session time, and gave no
+   verdict. The two top levels then ran at 81427a6, side by side, the
+   closed top at ``-j 8`` (06:05 to 07:52 UTC on 25 December) and the ECO
+   top at ``-j 7`` (06:18 to 08:18 UTC); DRC took most of each run (it
+   ended at 6,404 s and 7,139 s). Both ended SIGNOFF FAIL with DRC the
+   only failed check.
+#. ``make handoff`` (the tables, then the closed and the ECO views) from
+   a checkout of b60930f on the same build, so on step 1's layouts and
+   parasitics. It replaced the views written earlier from 16501bc; the
+   only change in between writes the top's timing models in sessions of
+   their own without the ports' driving cell (section Hand-off views).
 
 Verdicts
 --------
@@ -50,8 +55,11 @@ dmc_slice       SIGNOFF PASS, 28 passed             SIGNOFF PASS, 29 passed (rec
                                                     18 of 18)
 dmc_slice_eco   SIGNOFF PASS, 29 passed             SIGNOFF PASS, 30 passed (record
                                                     19 of 19)
-dmc_top         SIGNOFF OPEN, 28 passed, open: drc  stopped before DRC, no verdict
-dmc_top_eco     SIGNOFF OPEN, 28 passed, open: drc  not run
+dmc_top         SIGNOFF OPEN, 28 passed, open: drc  SIGNOFF FAIL, 29 passed, failed:
+                                                    drc (record 21 of 21)
+dmc_top_eco     SIGNOFF OPEN, 28 passed, open: drc  SIGNOFF FAIL, 30 passed, failed:
+                                                    drc (record 21 of 21, frozen and
+                                                    targets)
 =============== =================================== ===================================
 
 Not applicable in these runs: ``antenna`` (the kit has no antenna rules),
@@ -72,6 +80,13 @@ The verdict lines::
 
     SIGNOFF PASS dmc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS dmc_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    FAIL  drc          3 of 5 items passed, 6404 s
+            fail rule/M4.S.2: 46 of 'Min. horizontal spacing between M4 : 40nm' ... [open: tool: ...]
+            fail rule/M4.W.3: 276 of 'M4 vertical width may not be an even integer multiple ...' [open: tool: ...]
+    SIGNOFF FAIL dmc_top (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults
+    FAIL  drc          3 of 5 items passed, 7139 s
+            (the same two rules, 46 and 276 markers at the same places)
+    SIGNOFF FAIL dmc_top_eco (not signed off): 30 passed; failed: drc; not applicable: antenna, rebuilt, faults
 
 The top's only open check at both top levels is DRC: the same 276 M4.W.3
 and 46 M4.S.2 markers as in the closure record, all inside the slices'
@@ -79,8 +94,9 @@ SRAM banks, which the kit gives without layout. They stand in
 ``signoff/pending`` with a reason that starts ``tool:``, and
 ``check_bank_markers`` holds each one to a bank outline. The pending rows
 were tried again with the sign-off command of this machine (1.6d): the
-markers are unchanged, so the rows stay. Under ``--release`` an open item
-fails, so the top levels are not released as signed off; the release goes
+markers are unchanged, so the rows stay; the release runs of 81427a6 found
+the same 322 markers again. Under ``--release`` an open item fails, so the
+top levels end SIGNOFF FAIL and are not released as signed off; the release goes
 on from these routed databases, with the misses in ``signoff/pending``.
 
 Figures
@@ -112,11 +128,12 @@ exception that matches nothing), with 3,279 cells added, 686 removed (the
 old cones, listed as exceptions), 62 resized, none moved and 6,102 nets
 routed again. Both of its own targets pass in the release run (no closed
 cell moved; 3,279 added against at most 3,354). The ECO top's configuration at 9c7cbf0 had no ``[frozen]``
-table (``frozen`` reads not applicable in its whole run); ``signoff run
-signoff/dmc_top_eco.toml --only frozen,goals`` with the table of b345a7b
-on the same ECO top passed all six items (ports, pins, pin order, outline,
-placement, logic) with 6 cells added, none removed, resized or moved, and
-12 nets routed again, and both of its targets.
+table (``frozen`` reads not applicable in its whole run). Its release run
+at 81427a6, with the table of b345a7b, passed all six items (ports, pins,
+pin order, outline, placement, logic) with 6 cells added, none removed,
+resized or moved, and 12 nets routed again, and all four of its targets
+(96 cycles per cell, die area, no closed cell moved, 6 cells added against
+at most 1,884).
 
 Own checks
 ----------
@@ -184,11 +201,10 @@ setup and hold slack in ps, their totals, and the session's time.
 Hand-off views
 --------------
 
-``make handoff-closed``, ``make handoff-eco`` and ``make handoff-tables``
-from a checkout of 16501bc on the build of the ``make signoff``, with the
-flow of 5ddb030 for the table check. Each run's views are in
-``build/handoff/closed`` and ``build/handoff/eco`` (none is committed),
-per level:
+``make handoff`` from a checkout of b60930f on the build of the ``make
+signoff`` (2 minutes at one thread), which replaced the views written
+before from 16501bc. Each run's views are in ``build/handoff/closed`` and
+``build/handoff/eco`` (none is committed), per level:
 
 =============== ================================================================
 Level           Files
@@ -200,12 +216,19 @@ dmc_slice       ``6_final.gds``, ``6_final.v``, ``dmc_slice.lef``,
                 ``dmc_slice_func.sdc``, ``dmc_slice_shift.sdc``
 dmc_top         ``6_final.gds`` (slices merged), ``6_final.v``, ``dmc_top.lef``,
                 ``dmc_top_slow.lib``, ``_typical.lib``, ``_fast.lib`` (one
-                session a corner), ``dmc_top_SS.spef``, ``_TT.spef``,
+                session a corner, without the ports' driving cell),
+                ``dmc_top_SS.spef``, ``_TT.spef``,
                 ``_FF.spef``, ``dmc_top_func.sdc``, ``dmc_top_shift.sdc``
 =============== ================================================================
 
 The SPEF files are sign-off's extraction, one RC set for every corner, so
-the three corners' files are the same. ``make handoff-tables`` printed::
+the three corners' files are the same. Each of the six timing-model
+sessions of the top printed ``views: 1 set_driving_cell dropped for the
+timing model``. Before b60930f the model was written with a BUFx24 as the
+ports' driver, in the session that also wrote the SDC and LEF; on the
+closed top, the FF model of b60930f is byte-equal to one written by the
+earlier script on the same layout, so the change guards the rule and
+changes no view here. ``make handoff-tables`` printed::
 
     slice_pins: 649 pins (north 274, east 0, south 259, west 116) to build/handoff/tables/dmc_slice_pins.csv
     slice_pins: 649 pins (north 274, east 0, south 259, west 116) to build/handoff/tables/dmc_slice_eco_pins.csv
@@ -216,9 +239,6 @@ the three corners' files are the same. ``make handoff-tables`` printed::
 What stays open
 ---------------
 
-- ``dmc_top_eco --release``: not run, and the closed top's release run
-  stopped before its DRC; both top levels fail the release bars on the
-  open DRC item in any case.
 - The top levels' DRC markers inside the slices' banks (``signoff/pending``,
   ``tool:``). Both top levels therefore fail the release bars; neither is
   signed off.
@@ -227,6 +247,8 @@ What stays open
 - The two-cycle rule of the ECO's configuration paths rests on a simulation
   assertion in every bench run, not on a proof.
 - The release runs ran on the build of the ``make signoff`` from later
-  checkouts (891b110 for the slices, b912a7b for the closed top); no
+  checkouts (891b110 for the slices, 81427a6 for the top levels); no
   single ``make signoff SIGNOFF_FLAGS=--release`` of a clean checkout has
   been run, as the record had to exist first.
+- The top's hold-cell count and clock insertion are those of closure; no
+  ATPG has been run (``doc/integration.rst``, Open items).

@@ -69,6 +69,6 @@ dmc_slice_eco.full     PASS             +22.9        +13.1        3,279 cells ad
 dmc_top_eco.full       OPEN (drc)       +0.8         +4.6         the same 322 markers, pending            9c7cbf0
 dmc_slice.release      PASS             +22.9        +4.9         record 18 of 18                          891b110
 dmc_slice_eco.release  PASS             +22.9        +13.1        record 19 of 19, frozen and targets      891b110
-dmc_top.release        none             +0.8         +4.6         stopped before DRC, 24 checks passed     b912a7b
-dmc_top_eco.release    not run                                    not run: its record came last
+dmc_top.release        FAIL (drc)       +0.8         +4.6         the 322 pending markers; record 21 of 21 81427a6
+dmc_top_eco.release    FAIL (drc)       +0.8         +4.6         the same; record, frozen and targets     81427a6
 ====================== ================ ============ ============ ======================================== ============
