@@ -85,19 +85,21 @@ The verdict lines::
             fail rule/M4.W.3: 276 of 'M4 vertical width may not be an even integer multiple ...' [open: tool: ...]
     SIGNOFF FAIL dmc_top (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults
     FAIL  drc          3 of 5 items passed, 7139 s
-            (the same two rules, 46 and 276 markers at the same places)
+            (the same two rules, 46 and 276 markers)
     SIGNOFF FAIL dmc_top_eco (not signed off): 30 passed; failed: drc; not applicable: antenna, rebuilt, faults
 
-The top's only open check at both top levels is DRC: the same 276 M4.W.3
-and 46 M4.S.2 markers as in the closure record, all inside the slices'
-SRAM banks, which the kit gives without layout. They stand in
-``signoff/pending`` with a reason that starts ``tool:``, and
-``check_bank_markers`` holds each one to a bank outline. The pending rows
-were tried again with the sign-off command of this machine (1.6d): the
-markers are unchanged, so the rows stay; the release runs of 81427a6 found
-the same 322 markers again. Under ``--release`` an open item fails, so the
-top levels end SIGNOFF FAIL and are not released as signed off; the release goes
-on from these routed databases, with the misses in ``signoff/pending``.
+The top's only open check at both top levels is DRC: the same 276 M4.W.3 and
+46 M4.S.2 markers as in the closure record, all inside the slices' SRAM
+banks, which the kit gives without layout. They stand in ``signoff/pending``
+with a reason that starts ``tool:``, and ``check_bank_markers`` holds each
+one to a bank outline. The pending rows were tried again with the sign-off
+command of this machine (1.6d): the markers are unchanged, so the rows stay;
+the release runs of 81427a6 found the same 322 markers again: the sorted
+M4.W.3 and M4.S.2 lines of ``drc/violations.txt`` are equal in all four top
+runs (``.full`` and ``.release`` of both top levels). Under ``--release`` an
+open item fails, so the top levels end SIGNOFF FAIL and are not released as
+signed off; the release goes on from these routed databases, with the misses
+in ``signoff/pending``.
 
 Figures
 -------
