@@ -234,5 +234,9 @@ Scan ports of the top
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``scan_in[10*i + j]`` and ``scan_out[10*i + j]`` are chain ``j`` of slice ``i``
-for ``i`` = 0 to 7 and ``j`` = 0 to 9. Bits 80 to 83 are the top's ``clk`` chains and bits 84 to
-88 its ``pclk`` chains, so that no chain holds more than 1,000 flip-flops. Outside shift mode ``scan_out`` is undefined.
+for ``i`` = 0 to 7 and ``j`` = 0 to 9. Bits 80 to 83 are the top's ``clk``
+chains and bits 84 to 88 its ``pclk`` chains, so that no chain holds more
+than 1,000 flip-flops. The ECO slice is the one exception, with 1,001
+flip-flops in its chains 4 and 9, which are bits ``10*i + 4`` and
+``10*i + 9`` of the ECO top (Valladolid-DMC specification, section Scan
+chains). Outside shift mode ``scan_out`` is undefined.

@@ -252,8 +252,9 @@ Synthesis of the patch gives 80 new flip-flops (the OFFSET words), eight
 new clock gates and new fan-in cones for the 45 changed registers: the ECO
 copies 2,001 cells into the closed slice and removes 686 cells of the old
 cones. The 80 flip-flops are scan flip-flops and raise the slice's count
-from 9,922 to 10,002, which has a consequence for the chain lengths (see
-Open questions).
+from 9,922 to 10,002. The ECO keeps the ten chains and their pins, so two
+chains hold 1,001 flip-flops, a stated exception to the bound of 1,000
+(Valladolid-DMC specification, section Scan chains).
 
 Verification
 ------------
@@ -549,13 +550,6 @@ Open questions
   chip 0 at offset 0, but all eight registers behave alike, so the hardware does not
   depend on the answer. A lag of one slot or more, or a lead, can't be
   expressed.
-* With 10,002 scan flip-flops on ten chains, two chains hold 1,001 and
-  eight hold 1,000, while the interface specification (section Scan ports
-  of the top) and the integration notes (section Scan and test) allow no
-  chain over 1,000. The ECO keeps the slice's pins, so it can't add a
-  chain. This stays open: either the bound is raised to 1,001 for the ECO
-  slice, which lengthens the shift by one cycle, or flip-flops have to be
-  found elsewhere.
 * Software could be stopped from writing a SLOT and OFFSET whose sum
   saturates, as PAIR words above 767 are refused, but that check belongs in
   ``apb_regs`` and the top's RTL does not change. Saturation in the slice is

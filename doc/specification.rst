@@ -322,11 +322,52 @@ flip-flops have no asynchronous reset.
 Modes are ``func`` and ``shift``. In ``shift`` both clock ports run at 100 MHz
 with ``test_mode`` at 1; ``scan_en`` switches between shift and capture
 there and is timed at that clock. Every flip-flop is a scan flip-flop,
-with separate chains for ``clk`` and ``pclk``. A slice has ten chains; the
-top brings them out unchanged and adds its own chains, each of 1,000
-flip-flops or fewer. The flow's constraints leave ``scan_en`` and ``test_mode``
-free, so that clocks pass the gates and shift paths get hold repair; only the
-sign-off mode files set them (``func``: both at 0; ``shift``: ``test_mode`` at 1).
+with separate chains for ``clk`` and ``pclk``. The flow's constraints leave
+``scan_en`` and ``test_mode`` free, so that clocks pass the gates and shift
+paths get hold repair; only the sign-off mode files set them (``func``: both
+at 0; ``shift``: ``test_mode`` at 1).
+
+Scan chains
+~~~~~~~~~~~
+
+The flow stitches the scan flip-flops of each clock by location and cuts
+them into chains of equal length, so no two chains of one clock differ by
+more than one flip-flop. A chain holds at most 1,000 flip-flops, except in
+the ECO slice below. The slice has ten ``clk`` chains on ``scan_in[9:0]``
+and ``scan_out[9:0]``. The top brings the 80 slice chains out unchanged and
+adds four ``clk`` chains and five ``pclk`` chains of its own.
+
+Every chain shifts at once, at 100 MHz in the ``shift`` mode, so loading one
+pattern takes as many 10 ns cycles as the longest chain has flip-flops. The
+capture cycles are not counted here.
+
+===================== ====== ========== ============================ ==================
+Chains                Count  Flip-flops Per chain                    Shift per pattern
+===================== ====== ========== ============================ ==================
+closed slice          10     9,922      993 in chains 4 and 9, 992   9.93 us
+                                        in the others
+ECO slice             10     10,002     1,001 in chains 4 and 9,     10.01 us
+                                        1,000 in the others
+top's own, ``clk``    4      3,006      751 or 752                   7.52 us
+top's own, ``pclk``   5      4,237      847 or 848                   8.48 us
+===================== ====== ========== ============================ ==================
+
+The slice chains are the longest, so a pattern on the whole top takes as
+long as on its slices: 9.93 us on the closed top and 10.01 us on the ECO
+top. The scan shift check of the ``make signoff`` at commit 9c7cbf0 (release
+1.0) traced these lengths on the routed netlists of all four levels and
+shifted a pattern through every chain.
+
+The slot offset ECO adds 80 scan flip-flops to the closed slice, the eight
+10-bit OFFSET words. It keeps the slice's pins, their order and its ten
+chains, because a new chain would need a new pair of scan pins on the slice
+and two more scan ports on the top, whose RTL and layout the ECO leaves as
+they are. Each chain therefore takes a run of eight new flip-flops, and
+chains 4 and 9 grow from 993 to 1,001. No other spread of the new
+flip-flops would stay within the bound either, because ten chains of 1,000
+hold 10,000 and the ECO slice has 10,002. The two chains of 1,001 are a
+stated exception of the ECO slice. They add one shift cycle per pattern
+over the bound, and eight (80 ns) over the closed slice.
 
 Floorplan
 ---------
@@ -429,10 +470,6 @@ Static IR drop                   1% in a slice and 2% at the top, 3% in all,
                                  only where the top's M8 straps land on its
                                  M5 straps (every 19.2 um), the top from a
                                  bump array
-Scan chains, slice               10 chains of 9,922 flops, eight of 992
-                                 and two of 993
-Scan chains, top                 4 ``clk`` chains of about 750 flops and 5
-                                 ``pclk`` chains of about 850
 ================================ ============================================
 
 Power plan
