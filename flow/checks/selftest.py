@@ -54,6 +54,15 @@ TABLE = [
      UNREADABLE, "no marker of M4.S.2"),
     ("bank_markers_garbled", "check_bank_markers", BANK_MARKERS + ["--violations", "garbled.txt"],
      UNREADABLE, "garbled.txt:1: can't read"),
+    ("hold_good", "count_hold_cells", ["hold_good.v", "--max", "8"], PASS,
+     "8 hold cells in dmc_top of 15 cells, at most 8: slice data inputs 3, pclk scan inputs 1, "
+     "cube-memory inputs 2, other 2; 2 SLVT"),
+    ("hold_over", "count_hold_cells", ["hold_over.v", "--max", "8"], MISS,
+     "FAIL, 9 hold cells in dmc_top of 13 cells, at most 8"),
+    ("hold_garbled", "count_hold_cells", ["hold_garbled.v", "--max", "8"], UNREADABLE,
+     "hold_garbled.v:8: expected ')', found ','"),
+    ("hold_no_cells", "count_hold_cells", ["hold_no_cells.v", "--max", "8"], UNREADABLE, "instantiates no cells"),
+    ("hold_missing", "count_hold_cells", ["no_such_netlist.v", "--max", "8"], UNREADABLE, "is missing"),
 ]
 
 
