@@ -17,8 +17,11 @@ TOP_VIOLATIONS ?= build/signoff_runs/dmc_top.full/drc/violations.txt
 # the slice's own DRC sets the banks aside. These rules stand on the pending list with that
 # reason, and their markers must all lie inside a bank.
 BANK_MARKER_RULES ?= M4.W.3 M4.S.2
+HOLD_NETLIST ?= build/signoff_runs/dmc_top.full/layout/final.v
+HOLD_CELLS_MAX ?= 3000
+HOLD_CELLS_DIR ?= build/hold_cells
 
-.PHONY: check-slvt check-outline check-channels check-ir-sum check-bank-markers checks-selftest
+.PHONY: check-slvt check-outline check-channels check-ir-sum check-bank-markers check-hold-cells checks-selftest
 
 # Inputs are not made here: a missing layout or report fails its check.
 check-slvt:
@@ -40,6 +43,10 @@ check-bank-markers:
 	@python3 flow/checks/check_bank_markers.py --violations $(TOP_VIOLATIONS) --top-def $(TOP_RESULTS)/6_final.def \
 	  --slice-def $(SLICE_RESULTS)/6_final.def --lef $(ASAP7_DIR)/lef/fakeram_256x128.lef $(SLICE_VIEWS)/dmc_slice.lef \
 	  --rules $(BANK_MARKER_RULES)
+
+check-hold-cells:
+	@python3 flow/checks/count_hold_cells.py $(HOLD_NETLIST) --max $(HOLD_CELLS_MAX) \
+	  --out $(HOLD_CELLS_DIR)/$(notdir $(patsubst %/layout/final.v,%,$(HOLD_NETLIST))).rst
 
 checks-selftest:
 	@python3 flow/checks/selftest.py --lef $(SYNTH_LEF_FILES)
