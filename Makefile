@@ -19,10 +19,43 @@ SIGNOFF_OUT := build/signoff_runs
 .PHONY: signoff-closed-top-layout signoff-slices signoff-closed-top signoff-eco-top-layout signoff-eco-top own-checks-closed signoff-slice-eco signoff-top-eco own-checks-eco
 .PHONY: test model bench-slice bench-top four-state early-slice early-top pictures pictures-eco selftests signoff \
   signoff-slice signoff-top own-checks sources-check
+.PHONY: test-top-bench test-eco-top-bench test-slice-benches test-slice-layout
 
-# Everything CI runs, in order
-test: model bench-slice bench-top four-state selftests slice-gpl slice-check slice-equiv early-slice early-top \
-  eco-model eco-checks-selftest eco-multicycle-check eco-bench-slice eco-bench-top
+# Everything CI runs: the model and the ECO's patched copy first, then four branches side by side.
+# The model's tests write into model/, which would make the patched copy stale under a running bench.
+TEST_BRANCHES := test-top-bench test-eco-top-bench test-slice-benches test-slice-layout
+
+test:
+	$(MAKE) --no-print-directory -j1 model eco-src
+	@$(MAKE) --no-print-directory -k -j4 --output-sync=recurse $(TEST_BRANCHES) || { echo "make test: failed"; exit 1; }; \
+	echo "make test: every branch passed"
+
+# Each branch gets a share of THREADS in fifteenths, at least one: $(call test_share,N)
+test_share = $(shell share=$$(( $(THREADS) * $(1) / 15 )); echo $$(( share > 0 ? share : 1 )))
+
+# A branch is a serial make that stops at its first failure and reports its result and time.
+define test_branch
+@start=$$SECONDS; \
+if $(MAKE) --no-print-directory -S -j1 $(1); then echo "make test: $@ passed in $$((SECONDS - start)) s"; \
+else echo "make test: $@ failed after $$((SECONDS - start)) s"; exit 1; fi
+endef
+
+test-top-bench:
+	$(call test_branch,bench-top THREADS=$(call test_share,5))
+
+test-eco-top-bench:
+	$(call test_branch,eco-bench-top THREADS=$(call test_share,6))
+
+test-slice-benches:
+	$(call test_branch,four-state eco-model eco-checks-selftest eco-multicycle-check bench-slice eco-bench-slice \
+	  THREADS=$(call test_share,2))
+
+# The top's early run takes the slice views from the routed slice, as the serial order gave it.
+SLICE_LAYOUT_SHARE = $(call test_share,2)
+
+test-slice-layout:
+	$(call test_branch,selftests slice-gpl slice-check slice-equiv early-slice early-top THREADS=$(SLICE_LAYOUT_SHARE) \
+	  SLICE_THREADS=$(SLICE_LAYOUT_SHARE) TOP_THREADS=$(SLICE_LAYOUT_SHARE) SCAN_THREADS=$(SLICE_LAYOUT_SHARE))
 
 # The project's own checks, each on small bad inputs that it must reject, and the
 # flat timing check on the routed slice
