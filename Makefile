@@ -19,15 +19,15 @@ SIGNOFF_OUT := build/signoff_runs
 .PHONY: signoff-closed-top-layout signoff-slices signoff-closed-top signoff-eco-top-layout signoff-eco-top own-checks-closed signoff-slice-eco signoff-top-eco own-checks-eco
 .PHONY: test model bench-slice bench-top four-state early-slice early-top pictures pictures-eco selftests signoff \
   signoff-slice signoff-top own-checks sources-check
-.PHONY: test-top-bench test-eco-top-bench test-slice-benches test-slice-layout
+.PHONY: test-benches test-eco-top-bench test-layout-and-eco
 
-# Everything CI runs: the model and the ECO's patched copy first, then four branches side by side.
+# Everything CI runs: the model and the ECO's patched copy first, then three branches side by side.
 # The model's tests write into model/, which would make the patched copy stale under a running bench.
-TEST_BRANCHES := test-top-bench test-eco-top-bench test-slice-benches test-slice-layout
+TEST_BRANCHES := test-benches test-eco-top-bench test-layout-and-eco
 
 test:
 	$(MAKE) --no-print-directory -j1 model eco-src
-	@$(MAKE) --no-print-directory -k -j4 --output-sync=recurse $(TEST_BRANCHES) || { echo "make test: failed"; exit 1; }; \
+	@$(MAKE) --no-print-directory -k -j3 --output-sync=recurse $(TEST_BRANCHES) || { echo "make test: failed"; exit 1; }; \
 	echo "make test: every branch passed"
 
 # Each branch gets a share of THREADS in fifteenths, at least one: $(call test_share,N)
@@ -40,22 +40,19 @@ if $(MAKE) --no-print-directory -S -j1 $(1); then echo "make test: $@ passed in 
 else echo "make test: $@ failed after $$((SECONDS - start)) s"; exit 1; fi
 endef
 
-test-top-bench:
-	$(call test_branch,bench-top THREADS=$(call test_share,5))
+test-benches:
+	$(call test_branch,bench-slice bench-top THREADS=$(call test_share,6))
 
 test-eco-top-bench:
-	$(call test_branch,eco-bench-top THREADS=$(call test_share,6))
-
-test-slice-benches:
-	$(call test_branch,four-state eco-model eco-checks-selftest eco-multicycle-check bench-slice eco-bench-slice \
-	  THREADS=$(call test_share,2))
+	$(call test_branch,eco-bench-top THREADS=$(call test_share,5))
 
 # The top's early run takes the slice views from the routed slice, as the serial order gave it.
-SLICE_LAYOUT_SHARE = $(call test_share,2)
+LAYOUT_SHARE = $(call test_share,4)
 
-test-slice-layout:
-	$(call test_branch,selftests slice-gpl slice-check slice-equiv early-slice early-top THREADS=$(SLICE_LAYOUT_SHARE) \
-	  SLICE_THREADS=$(SLICE_LAYOUT_SHARE) TOP_THREADS=$(SLICE_LAYOUT_SHARE) SCAN_THREADS=$(SLICE_LAYOUT_SHARE))
+test-layout-and-eco:
+	$(call test_branch,four-state eco-model eco-checks-selftest eco-multicycle-check selftests slice-gpl slice-check \
+	  slice-equiv early-slice early-top eco-bench-slice THREADS=$(LAYOUT_SHARE) SLICE_THREADS=$(LAYOUT_SHARE) \
+	  TOP_THREADS=$(LAYOUT_SHARE) SCAN_THREADS=$(LAYOUT_SHARE))
 
 # The project's own checks, each on small bad inputs that it must reject, and the
 # flat timing check on the routed slice
