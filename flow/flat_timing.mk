@@ -114,3 +114,68 @@ compare-parasitics:
 	    || { tail -5 $(COMPARE_DIR)/$$side.log; exit 1; }; \
 	  cat $(COMPARE_DIR)/$$side.txt; \
 	done
+
+# Clock arrival at the routed top's registers, at the slices' clock pins and, with the slice
+# view's insertion, at the slices' registers: SS and FF side by side on a sign-off run. The mean
+# at the top's flops at SS must come in under CLOCK_TOP_MAX_SS (release 1.0 measured 582 ps).
+CLOCK_DIR ?= build/clock_arrivals
+CLOCK_RUN ?= $(SIGNOFF_OUT)/dmc_top.full
+CLOCK_SPEF_DIR ?= $(CLOCK_RUN)/parasitics
+CLOCK_SDC ?= constraints/dmc_top/func.sdc
+CLOCK_TOP_MAX_SS ?= 582
+CLOCK_TIMER ?= openroad
+
+# One corner in the background: $(call clock_session,CORNER,VIEW). CORNER/status gets the exit code.
+define clock_session
+mkdir -p $(CLOCK_DIR)/$(1); ( CLOCK_ODB=$(CLOCK_RUN)/layout/final.odb CLOCK_LIBS='$(call asap7_cells,$(1)) $(SLICE_BANK_LIB)' \
+  CLOCK_SLICE_VIEW=$(SLICE_VIEWS)/dmc_slice_$(2).lib CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$(1).spef CLOCK_SDC=$(CLOCK_SDC) \
+  CLOCK_CORNER=$(1) CLOCK_OUT=$(CLOCK_DIR)/$(1) \
+  $(CLOCK_TIMER) -threads 1 -no_init -exit flow/clock_arrivals.tcl > $(CLOCK_DIR)/$(1)/session.log 2>&1; \
+  echo $$? > $(CLOCK_DIR)/$(1)/status ) &
+endef
+
+.PHONY: clock-arrivals clock-arrivals-selftest
+clock-arrivals:
+	@rm -rf $(CLOCK_DIR)
+	@$(call clock_session,SS,slow) $(call clock_session,FF,fast) wait
+	@failed=; for corner in SS FF; do \
+	  folder=$(CLOCK_DIR)/$$corner; \
+	  if [ "$$(cat $$folder/status)" != 0 ] || [ ! -s $$folder/summary.txt ]; then \
+	    reason=$$(sed -n 's/^clock_arrivals: //p' $$folder/session.log | tail -1); \
+	    echo "clock arrivals: $$corner session failed: $${reason:-see $$folder/session.log}"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	[ -z "$$failed" ]
+	@{ cat $(CLOCK_DIR)/SS/summary.txt; echo; cat $(CLOCK_DIR)/FF/summary.txt; } > $(CLOCK_DIR)/summary.txt
+	@mean=$$(awk '$$1 == "top_clk_flops_mean" { print $$2 }' $(CLOCK_DIR)/SS/figures.txt); \
+	if ! [[ "$$mean" =~ ^[0-9]+(\.[0-9]+)?$$ ]]; then \
+	  echo "clock arrivals: no SS mean at the top's flops in $(CLOCK_DIR)/SS/figures.txt"; exit 1; \
+	fi; \
+	if awk -v mean=$$mean -v bound=$(CLOCK_TOP_MAX_SS) 'BEGIN { exit !(mean < bound) }'; then \
+	  result="below the bound of $(CLOCK_TOP_MAX_SS) ps: passed"; \
+	else \
+	  result="at or above the bound of $(CLOCK_TOP_MAX_SS) ps: failed"; \
+	fi; \
+	printf '\nSS mean clk arrival at the top flops %s ps, %s\n' $$mean "$$result" >> $(CLOCK_DIR)/summary.txt; \
+	cat $(CLOCK_DIR)/summary.txt; \
+	[[ "$$result" == *passed ]]
+
+# The check with the SS parasitics missing, with a slice view that lacks its clock tree paths,
+# and with the bound below the real mean. Each must fail, and for its own reason.
+CLOCK_TEST_DIR := build/clock_arrivals_selftest
+
+# $(call clock_must_fail,CASE,SETTINGS,MESSAGE)
+define clock_must_fail
+$(MAKE) --no-print-directory clock-arrivals CLOCK_DIR=$(CLOCK_TEST_DIR)/$(1) $(2) > $(CLOCK_TEST_DIR)/$(1).log 2>&1 \
+  && { echo "clock arrivals self-test: $(1) passed"; exit 1; }; \
+grep -q '$(3)' $(CLOCK_TEST_DIR)/$(1).log || { echo "clock arrivals self-test: $(1) failed for another reason"; \
+  tail -5 $(CLOCK_TEST_DIR)/$(1).log; exit 1; }
+endef
+
+clock-arrivals-selftest:
+	@rm -rf $(CLOCK_TEST_DIR) && mkdir -p $(CLOCK_TEST_DIR)
+	@$(call clock_must_fail,missing_spef,CLOCK_SPEF_DIR=$(CLOCK_TEST_DIR)/no_such,SS session failed: missing input .*no_such/SS.spef)
+	@$(call clock_must_fail,no_tree_path,SLICE_VIEWS=tests/cases/clock_arrivals/no_tree_path,SS session failed: no max_clock_tree_path)
+	@$(call clock_must_fail,low_bound,CLOCK_TOP_MAX_SS=400,at or above the bound of 400 ps: failed)
+	@echo "clock arrivals self-test passed: the missing SPEF, the view without tree paths and the low bound all failed"
