@@ -178,10 +178,11 @@ sources-check: $(TOP_RESULTS)/6_final.gds
 OWN_CHECK_INPUTS = FLAT_TOP_SPEF=$(SIGNOFF_OUT)/dmc_top.full/parasitics/SS.spef \
   FLAT_SLICE_SPEF=$(SIGNOFF_OUT)/dmc_slice.full/parasitics/SS.spef \
   SLICE_REPORT=$(SIGNOFF_OUT)/dmc_slice.full/report.json TOP_REPORT=$(SIGNOFF_OUT)/dmc_top.full/report.json \
-  TOP_VIOLATIONS=$(SIGNOFF_OUT)/dmc_top.full/drc/violations.txt HOLD_NETLIST=$(SIGNOFF_OUT)/dmc_top.full/layout/final.v
+  TOP_VIOLATIONS=$(SIGNOFF_OUT)/dmc_top.full/drc/violations.txt HOLD_NETLIST=$(SIGNOFF_OUT)/dmc_top.full/layout/final.v \
+  CLOCK_RUN=$(SIGNOFF_OUT)/dmc_top.full
 
 OWN_CHECKS := flat-timing check-slvt check-outline check-channels check-ir-sum check-bank-markers scan-shift-slice \
-  scan-shift-top four-state check-hold-cells
+  scan-shift-top four-state check-hold-cells clock-arrivals
 
 own-checks:
 	@failed=; for check in $(OWN_CHECKS); do \
@@ -200,10 +201,11 @@ OWN_CHECK_INPUTS_ECO = SLICE_RESULTS=$(ECO_SLICE_RESULTS) TOP_RESULTS=$(ECO_TOP_
   TOP_VIOLATIONS=$(SIGNOFF_OUT)/dmc_top_eco.full/drc/violations.txt OUTLINE_NETLIST=$(ECO_SLICE_NETLIST) \
   SCAN_WORK=build/scan_shift_eco SCAN_SLICE_REFERENCE=$(ECO_SLICE_RESULTS)/6_final.v SCAN_SLICE_DATABASE= \
   SCAN_TOP_REFERENCE=$(ECO_TOP_RESULTS)/6_final.v SCAN_TOP_DATABASE= \
-  HOLD_NETLIST=$(SIGNOFF_OUT)/dmc_top_eco.full/layout/final.v
+  HOLD_NETLIST=$(SIGNOFF_OUT)/dmc_top_eco.full/layout/final.v CLOCK_RUN=$(SIGNOFF_OUT)/dmc_top_eco.full \
+  CLOCK_DIR=build/clock_arrivals_eco
 
 OWN_CHECKS_ECO := flat-timing check-slvt check-outline check-channels check-ir-sum check-bank-markers scan-shift-slice \
-  scan-shift-top eco-four-state eco-model eco-checks-selftest eco-multicycle-check check-hold-cells
+  scan-shift-top eco-four-state eco-model eco-checks-selftest eco-multicycle-check check-hold-cells clock-arrivals
 
 own-checks-eco:
 	@failed=; for check in $(OWN_CHECKS_ECO); do \
