@@ -179,3 +179,17 @@ clock-arrivals-selftest:
 	@$(call clock_must_fail,no_tree_path,SLICE_VIEWS=tests/cases/clock_arrivals/no_tree_path,SS session failed: no max_clock_tree_path)
 	@$(call clock_must_fail,low_bound,CLOCK_TOP_MAX_SS=400,at or above the bound of 400 ps: failed)
 	@echo "clock arrivals self-test passed: the missing SPEF, the view without tree paths and the low bound all failed"
+
+# Hold terms of the ten worst cube-memory inputs at FF on sign-off's parasitics of a routed top: the
+# capture register's clock against the mean and against the register that the port budget counts from,
+# the path's own delay and that of its hold cells. A table for the run records, not a check.
+CUBE_RUN ?= $(SIGNOFF_OUT)/dmc_top.full
+CUBE_OUT ?= build/cube_hold/$(notdir $(CUBE_RUN)).txt
+
+.PHONY: cube-hold
+cube-hold:
+	@mkdir -p $(dir $(CUBE_OUT))
+	@CUBE_ODB=$(CUBE_RUN)/layout/final.odb CUBE_SPEF=$(CUBE_RUN)/parasitics/FF.spef CUBE_SDC=constraints/dmc_top/func.sdc \
+	  CUBE_LIBS="$(call asap7_cells,FF) $(SLICE_BANK_LIB) $(SLICE_VIEWS)/dmc_slice_fast.lib" CUBE_OUT=$(CUBE_OUT) \
+	  $(COMPARE_TIMER) -no_init -exit flow/cube_hold.tcl > $(CUBE_OUT).log 2>&1 || { tail -5 $(CUBE_OUT).log; exit 1; }
+	@cat $(CUBE_OUT)
