@@ -193,3 +193,12 @@ cube-hold:
 	  CUBE_LIBS="$(call asap7_cells,FF) $(SLICE_BANK_LIB) $(SLICE_VIEWS)/dmc_slice_fast.lib" CUBE_OUT=$(CUBE_OUT) \
 	  $(COMPARE_TIMER) -no_init -exit flow/cube_hold.tcl > $(CUBE_OUT).log 2>&1 || { tail -5 $(CUBE_OUT).log; exit 1; }
 	@cat $(CUBE_OUT)
+
+# The top's per-layer wire values for the flow's estimates (flow/dmc_top/fitted_rc.tcl), fitted to
+# sign-off's extraction of a routed top
+FIT_RUN ?= $(SIGNOFF_OUT)/dmc_top.full
+
+.PHONY: fit-wire-rc
+fit-wire-rc:
+	python3 flow/checks/rc_fit.py --def $(FIT_RUN)/layout/final.def --spef $(FIT_RUN)/parasitics/SS.spef \
+	  --tcl flow/dmc_top/fitted_rc.tcl

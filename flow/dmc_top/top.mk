@@ -97,7 +97,7 @@ top-early: $(TOP_RESULTS)/3_place.def
 # Floorplan, scan swap, taps and power grid
 $(TOP_STAMPS)/floorplan: $(TOP_NETLIST) FORCE
 	$(call content_stamp,$@,$(TOP_NETLIST) $(SLICE_VIEWS)/dmc_slice.lef flow/dmc_top/floorplan.py flow/dmc_top/config.mk \
-	  flow/dmc_top/pdn.tcl flow/dmc_top/tapcell.tcl flow/dmc_top/wire_rc.tcl flow/dmc_slice/scan_swap.tcl $(TOP_SDC_FILES),$(SLICE_DONT_USE))
+	  flow/dmc_top/pdn.tcl flow/dmc_top/tapcell.tcl flow/dmc_top/wire_rc.tcl flow/dmc_top/fitted_rc.tcl flow/dmc_slice/scan_swap.tcl $(TOP_SDC_FILES),$(SLICE_DONT_USE))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 	python3 flow/dmc_top/floorplan.py --netlist $(TOP_NETLIST) --lef $(TOP_LEFS) --out $(TOP_WORK)/floorplan $(TOP_STRAPS)

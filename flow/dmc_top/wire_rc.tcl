@@ -2,6 +2,11 @@
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Per-layer R and C fitted to sign-off's extraction of the release 1.0 top (commit 9c7cbf0), by
+# make fit-wire-rc. The platform's values put M6 29% under the extraction, which set the slices'
+# trunk some 90 ps early at placement.
+source [file join [file dirname [info script]] fitted_rc.tcl]
+
 # The platform gives the supply layers no resistance, which stops the drop analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
