@@ -2,18 +2,19 @@
 # the clock port, and delay at the root of whichever side is early, so that the
 # registers inside the slices (trunk plus the slice's own insertion, from its
 # timing view) and the top's registers see the clock at about the same time.
-# The placement estimate takes the trunk some 60 ps faster than extraction
-# does, so the latest slice is aimed 20 to 60 ps early here, and the others
-# are brought within 20 ps of it.
+# The wire estimate uses the layer values fitted to sign-off's extraction, on
+# which the trunk of release 1.0 came within 7 ps of sign-off's arrivals.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set delay_cell BUFx4f_ASAP7_75t_L
+set ::trunk_cell $::env(TRUNK_BUFFER)
+set ::trunk_spacing $::env(TRUNK_SPACING)
 
-proc trunk_buffer {name x y input {cell BUFx16f_ASAP7_75t_L}} {
+proc trunk_buffer {name x y input} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $cell]
+  set master [[ord::get_db] findMaster $::trunk_cell]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
@@ -21,6 +22,19 @@ proc trunk_buffer {name x y input {cell BUFx16f_ASAP7_75t_L}} {
   set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
+  return $net
+}
+
+# A straight run of the trunk, in equal steps of at most TRUNK_SPACING, with a buffer at the end of each.
+# Each run is one straight line, so the repeaters stand where the wire goes.
+proc trunk_run {name x0 y0 x1 y1 input} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set steps [expr {max(1, int(ceil($length / $::trunk_spacing)))}]
+  set net $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set share [expr {double($step) / $steps}]
+    set net [trunk_buffer ${name}_$step [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}] $net]
+  }
   return $net
 }
 
@@ -45,32 +59,30 @@ foreach iterm $::slice_clock_pins {
 }
 set channel_y [expr {($south_slice_top + $north_slice_bottom) / 2}]
 
-# Root at the channels' middle, fed from a buffer at the clock port
+# Root at the channels' middle, reached from a buffer at the clock port
 set port_net [[$block findBTerm clk] getNet]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {double([$port_box xMax]) / $dbu + 2.0}]
 set port_y [expr {double([$port_box yMin]) / $dbu}]
-set centre_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+set centre_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2 - 4.0}]
 set feed [trunk_buffer slice_trunk_port $port_x $port_y $port_net]
-set feed [trunk_buffer slice_trunk_feed [expr {($port_x + $centre_x) / 2}] $channel_y $feed]
-set root [trunk_buffer slice_trunk_root $centre_x $channel_y $feed]
+set root [trunk_run slice_trunk_feed $port_x $channel_y $centre_x $channel_y $feed]
 
-# Halves, columns and one leaf buffer for each slice, midway down the channel
-# between the column's buffer and the slice's pin
+# Halves, columns and one leaf buffer for each slice in the channel beside its column
 set half_count [expr {[llength $xs] / 2}]
 foreach side {west east} columns [list [lrange $xs 0 $half_count-1] [lrange $xs $half_count end]] {
-  set side_x [expr {([lindex $columns 0] + [lindex $columns end]) / 2}]
-  set side_net [trunk_buffer slice_trunk_$side $side_x $channel_y $root]
+  set side_x [expr {([lindex $columns 0] + [lindex $columns end]) / 2 - 4.0}]
+  set side_net [trunk_run slice_trunk_$side $centre_x $channel_y $side_x $channel_y $root]
   foreach column $columns {
     set column_index [lsearch -real $xs $column]
-    set column_net [trunk_buffer slice_trunk_column$column_index [expr {$column - 4.0}] $channel_y $side_net]
+    set column_net [trunk_run slice_trunk_column$column_index $side_x $channel_y [expr {$column - 4.0}] $channel_y $side_net]
     foreach pin $pins {
       lassign $pin x y iterm
       if {$x != $column} {
         continue
       }
       set slice [[$iterm getInst] getName]
-      set leaf_net [trunk_buffer slice_trunk_leaf_$slice [expr {$x - 4.0}] [expr {($y + $channel_y) / 2}] $column_net]
+      set leaf_net [trunk_buffer slice_trunk_leaf_$slice [expr {$x - 4.0}] $channel_y $column_net]
       $iterm connect $leaf_net
     }
   }
@@ -102,16 +114,6 @@ foreach port [get_ports -filter "direction == input"] {
 }
 global_connect
 detailed_placement
-
-# Trunk wires at three times the width and twice the spacing: the trunk is long, and its
-# wire resistance set most of its delay. The kit forbids widths that are an even multiple
-# of a layer's minimum (M4.W.3 to M7.W.3), so the rule takes three times, not two.
-create_ndr -name slice_trunk -width {M4:M5 0.072 M6:M7 0.096} -spacing {M4:M5 0.048 M6:M7 0.064}
-foreach net [$block getNets] {
-  if {[string match slice_trunk_* [$net getName]]} {
-    assign_ndr -ndr slice_trunk -net [$net getName]
-  }
-}
 
 # The tree is built: constraints again, so that port budgets follow it
 set ::clock_tree_built 1
@@ -153,10 +155,10 @@ for {set round 0} {$round < 24} {incr round} {
   set slices [expr {[tcl::mathfunc::max {*}[lmap pin $slice_pins {pin_arrival $pin}]] + $insertion}]
   set gap [expr {$slices - $registers}]
   puts [format "post_cts: registers %.1f ps, latest slice %.1f ps, gap %.1f ps" $registers $slices $gap]
-  if {$gap > -60 && $gap < -20} {
+  if {$gap > $::env(CLOCK_GAP_MIN) && $gap < $::env(CLOCK_GAP_MAX)} {
     break
   }
-  if {$gap > -20} {
+  if {$gap >= $::env(CLOCK_GAP_MAX)} {
     set root_pin [get_pins $register_root]
   } else {
     set root_pin [get_pins slice_trunk_port/A]
