@@ -74,10 +74,50 @@ proc tour {insts start} {
   return $ordered
 }
 
+# The flops behind one clock gate in a row, the gates' groups in nearest-first order. A shift hop
+# between two gates' flops is timed over two branches of the tree, whose on-chip variation the
+# repair padded with hold cells (0.9 a hop in release 1.0), while hops under one leaf needed none.
+proc gate_tour {insts start} {
+  set groups {}
+  foreach inst $insts {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    dict set centres $net [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+  set ordered {}
+  lassign $start x y
+  while {[dict size $groups]} {
+    set best {}
+    dict for {net centre} $centres {
+      lassign $centre u v
+      set distance [expr {abs($u - $x) + abs($v - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    set members [tour [dict get $groups $best] [list $x $y]]
+    lappend ordered {*}$members
+    lassign [[lindex $members end] getLocation] x y
+    dict unset groups $best
+    dict unset centres $best
+  }
+  return $ordered
+}
+
 foreach {clock ports} [list clk $::env(CLK_SCAN_CHAINS) pclk $::env(PCLK_SCAN_CHAINS)] {
   set chain_count [llength $ports]
   set first_port [[$block findBTerm "scan_in\[[lindex $ports 0]\]"] getBBox]
-  set ordered [tour [dict get $flops $clock] [list [$first_port xMin] [$first_port yMin]]]
+  set ordered [gate_tour [dict get $flops $clock] [list [$first_port xMin] [$first_port yMin]]]
 
   set flop_count [llength $ordered]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
