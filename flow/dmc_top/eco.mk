@@ -12,3 +12,6 @@ export ECO_WIDE_SLEW = 290
 export ECO_SIGNOFF_SETUP_MARGIN = 6
 export ECO_SIGNOFF_HOLD_MARGIN = 4
 export ECO_SIGNOFF_SETUP_GUARD = 3
+# Hold cells in excess come out in the second repair (not in the ECO top's), down to this hold slack
+export ECO_SIGNOFF_RECOVER ?= 1
+export ECO_SIGNOFF_RECOVER_MARGIN = 8

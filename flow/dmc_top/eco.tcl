@@ -13,7 +13,10 @@ remove_fillers
 # Nets that cross a slice run some 200 um on M7 with no room for a repeater, and
 # sign-off reads their resistance, and so their slew, about twice as high as this
 # extraction does. The nets whose slew passes ECO_WIDE_SLEW on sign-off's own
-# parasitics of this layout (ECO_SPEF) are routed again on wires of twice the width.
+# parasitics of this layout (ECO_SPEF) are routed again under a wide rule. The router
+# keeps the least width on M4 to M7 and writes such wires as taper, so what the step
+# gives is the new route: without it, 45 pins of the layout of this flow's first run
+# were over the 320 ps slew limit at SS.
 read_spef $::env(ECO_SPEF)
 set_max_transition $::env(ECO_WIDE_SLEW) [current_design]
 with_output_to_variable slews {report_check_types -max_slew -violators}

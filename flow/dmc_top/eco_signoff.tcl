@@ -34,6 +34,78 @@ set before [cell_places]
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SIGNOFF_SETUP_MARGIN) -sequence sizeup,swap,vt_swap -skip_last_gasp
 
+# Hold cells that sign-off's parasitics show in excess come out. The repairs before routing time hold
+# on estimates that read the clock tree and the slices' pins later than extraction does, and padded paths
+# that sign-off finds 40 to 130 ps over hold. From the last cell of each chain of hold cells, cells are
+# taken out towards its head while twice their delay at the fast corner stays within the hold slack
+# through the chain's end less the margin; a buffer's delay at the slow corner is at most 1.9 times that
+# at the fast one. Two chains on one path can each spend its slack, so the ends that this leaves short
+# are padded again below.
+proc is_hold_cell {cell} {
+  expr {$cell ne "" && [string match hold* [get_full_name $cell]] && [string match BUF* [get_property $cell ref_name]]}
+}
+
+proc excess_hold_cells {end margin} {
+  set output [get_pins -of_objects $end -filter "direction == output"]
+  set budget [expr {[get_property $output slack_min] - $margin}]
+  set excess {}
+  set cell $end
+  while {$budget > 0} {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+    if {2 * $delay > $budget} {
+      break
+    }
+    set budget [expr {$budget - 2 * $delay}]
+    lappend excess [get_full_name $cell]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![is_hold_cell $cell] || [llength [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]] != 1} {
+      break
+    }
+  }
+  return $excess
+}
+
+set excess {}
+if {$::env(ECO_SIGNOFF_RECOVER)} {
+  foreach cell [get_cells hold*] {
+    if {![is_hold_cell $cell]} {
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"]
+    if {[llength [lsearch -all -inline -not [lmap load $loads {is_hold_cell [get_cells -of_objects $load]}] 0]] > 0} {
+      continue
+    }
+    lappend excess {*}[excess_hold_cells $cell $::env(ECO_SIGNOFF_RECOVER_MARGIN)]
+  }
+}
+set recovered_nets {}
+foreach name $excess {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend recovered_nets [$net getName]
+    }
+  }
+}
+if {[llength $excess] > 0} {
+  remove_buffers {*}[get_cells $excess]
+}
+set recovered_count 0
+foreach name [lsort -unique $recovered_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr recovered_count
+  }
+}
+puts "eco_signoff: [llength $excess] hold cells in excess taken out, $recovered_count of their nets still wired cleared"
+
 # Ends still short of hold lose the hold buffers in front of them (through other buffers), and the repair lays the chain
 # again in SLVT. At the cube-memory inputs, five RVT buffers give 56 ps at the fast corner and
 # 120 at the slow one. The SLVT chain that replaces them gives the same hold for some 12 ps less setup.
