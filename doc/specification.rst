@@ -417,20 +417,35 @@ after that.
 
 At the top, the tree builder builds the trees of ``clk`` and ``pclk`` for the
 top's own registers alone. The eight slices get a trunk of their own, an
-H-tree of BUFx16f buffers with wires of twice the width and spacing. It runs
-from a buffer beside the clock port to the middle of the channel between the
-rows, splits west and east, then into the four columns, and ends in one leaf
-buffer for each slice, halfway down the channel to its pin. A slice's
-registers see the clock at the trunk's delay plus the slice's own insertion,
-which its timing view gives as the clock-tree path of its clock pin (about
-290 ps at SS). Delay buffers at the root of the register tree bring the top's
-registers to that time, and the slices that the trunk reaches early get
-delay in front of their leaf buffer. The placement estimate takes the trunk
-some 60 ps faster than extraction does, so the latest slice is aimed 20 to
-60 ps ahead of the registers there. On the closed layout sign-off measures a
-mean arrival of 582 ps at SS at the top's registers, and the trunk about
-90 ps slower than the estimate, since the platform's M6 resistance is some
-29% under that of the extraction rules.
+H-tree of BUFx12f buffers. It runs from a buffer beside the clock port to the
+middle of the channel between the rows, splits west and east, then into the
+four columns, and ends in one leaf buffer for each slice in the channel
+beside its column. Each straight run is cut into equal steps of at most
+110 um with a buffer at the end of each. We derived the spacing from the M6
+and M7 resistance fitted to sign-off's extraction (15.3 and 13.8 ohm/um): a
+BUFx12f line costs 0.51 ps/um at 110 to 150 um and 0.58 ps/um at 60 um, and
+BUFx16f and BUFx24 lines are slower at every spacing. The router keeps the
+least width on M4 to M7 under a wide rule, so the trunk has none. The south
+row's clock pins lie 151 um below the channel in a vertical channel too
+narrow for cells, so their last wire has no repeater.
+
+A slice's registers see the clock at the trunk's delay plus the slice's own
+insertion, which its timing view gives as the clock-tree path of its clock
+pin (about 294 ps at SS, midway between its shortest and longest path).
+Delay buffers at the root of the register tree or of the trunk bring the
+latest slice's registers within -15 to +5 ps of the top registers' mean, and
+the slices that the trunk reaches more than 20 ps early get delay in front of
+their leaf buffer. The flow's estimates take per-layer wire values fitted to
+sign-off's extraction of the previous layout (``flow/dmc_top/fitted_rc.tcl``,
+``make fit-wire-rc``), since the platform's values put M6 some 29% under it
+and the balance of release 1.0 was set on a trunk 90 ps faster than the one
+that sign-off saw.
+
+The top's arrival is bounded below by the slices. The trunk runs about
+450 um from the port to the farthest column and 150 um more down to a south
+pin, which costs some 300 ps at 0.51 ps/um; with the slice's own 294 ps the
+slices' registers see the clock near 600 ps at SS, and the top's registers
+are balanced to them.
 
 All the top's registers, the port flops included, hang on the one register
 tree, because the port budgets count from its mean arrival and the sign-off
@@ -445,6 +460,15 @@ each register would cost the same path's setup. The last routed repair
 times on sign-off's own parasitics and lays these hold chains in SLVT,
 whose delay grows least from the fast to the slow corner, so that each
 picosecond of hold costs the least setup.
+
+The repairs before routing time hold on estimates, which read the clock tree
+and the slices' pins later than extraction does, and they pad some paths far
+beyond need. The last routed repair therefore also takes hold cells out: from
+the end of each chain of hold cells, while twice the cells' delay at the fast
+corner fits in the hold slack through the chain, less 8 ps. The ECO top keeps
+its hold cells, since its frozen check counts a removed cell. The top's scan
+chains take the flip-flops behind one clock gate in a row, so that most shift
+hops have their whole clock path in common and need no hold cell.
 
 Budgets
 -------
