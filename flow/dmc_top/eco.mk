@@ -12,6 +12,9 @@ export ECO_WIDE_SLEW = 290
 export ECO_SIGNOFF_SETUP_MARGIN = 6
 export ECO_SIGNOFF_HOLD_MARGIN = 4
 export ECO_SIGNOFF_SETUP_GUARD = 3
-# Hold cells in excess come out in the second repair (not in the ECO top's), down to this hold slack
-export ECO_SIGNOFF_RECOVER ?= 1
+# The closed top's second repair (not the ECO top's, whose frozen check counts removed and resized
+# cells) also takes hold cells in excess out, down to ECO_SIGNOFF_RECOVER_MARGIN of hold slack,
+# and repairs slew to ECO_SIGNOFF_SLEW_MARGIN percent under the limit
+export ECO_SIGNOFF_CLOSED ?= 1
+export ECO_SIGNOFF_SLEW_MARGIN = 20
 export ECO_SIGNOFF_RECOVER_MARGIN = 8

@@ -15,6 +15,12 @@ set_dont_use [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
 
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+# The port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick when they are read: again on sign-off's parasitics, or the cube-memory inputs' hold is read
+# against another register than sign-off's (1 ps short at eleven inputs that this repair passed).
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 puts "eco_signoff: before"
 report_worst_slack -max
 report_worst_slack -min
@@ -33,6 +39,30 @@ remove_fillers
 set before [cell_places]
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SIGNOFF_SETUP_MARGIN) -sequence sizeup,swap,vt_swap -skip_last_gasp
+
+# Slew on sign-off's parasitics: a few long nets end over the limit after the first repair, and
+# repair_design, which times them on estimates, leaves them. Their buffers become BUFx12f. The
+# margin is wide because the nets of a resized cell are routed again, on another track.
+if {$::env(ECO_SIGNOFF_CLOSED)} {
+  set slew_limit [expr {320.0 * (1 - $::env(ECO_SIGNOFF_SLEW_MARGIN) / 100.0)}]
+  set strengthened 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $slew_limit} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(\w+)$} [get_property $cell ref_name] all flavour]
+        && [get_property $cell ref_name] ne "BUFx12f_ASAP7_75t_$flavour"} {
+      replace_cell $cell BUFx12f_ASAP7_75t_$flavour
+      incr strengthened
+    }
+  }
+  puts "eco_signoff: $strengthened buffers in front of slews over $slew_limit ps made BUFx12f"
+}
 
 # Hold cells that sign-off's parasitics show in excess come out. The repairs before routing time hold
 # on estimates that read the clock tree and the slices' pins later than extraction does, and padded paths
@@ -72,7 +102,7 @@ proc excess_hold_cells {end margin} {
 }
 
 set excess {}
-if {$::env(ECO_SIGNOFF_RECOVER)} {
+if {$::env(ECO_SIGNOFF_CLOSED)} {
   foreach cell [get_cells hold*] {
     if {![is_hold_cell $cell]} {
       continue

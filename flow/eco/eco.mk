@@ -125,14 +125,15 @@ $(ECO_SLICE_VIEWS)/dmc_slice.lef: $(ECO_SLICE_RESULTS)/6_final.gds flow/dmc_top/
 # The top on the ECO slice: its RTL and netlist don't change, and the slice keeps its outline and
 # pins, so the closed top's routed database is repaired on the ECO slice's timing views, in rounds
 # on sign-off's parasitics as the closed top's second repair, and its GDS takes the ECO slice's.
-# It takes no hold cell out, since the ECO may add cells to the closed top but not remove them.
+# It takes no hold cell out and repairs no slew, since the ECO may add cells to the closed top but
+# neither remove nor resize them.
 ECO_TOP_RESULTS := $(TOP_WORK)/results/asap7/dmc_top/eco
 ECO_TOP_REPAIR := $(TOP_WORK)/eco_repair
 ECO_TOP_ROUNDS := 1
 ECO_TOP_ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/dmc_top/route.mk) \
   WORK_HOME=$(TOP_WORK) TOP_NETLIST=$(TOP_NETLIST) SLICE_VIEWS=$(ECO_SLICE_VIEWS) NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS='$(SLICE_DONT_USE)' SLICE_GDS=$(ECO_SLICE_RESULTS)/6_final.gds FLOW_VARIANT=eco \
-  ECO_SIGNOFF_RECOVER=0
+  ECO_SIGNOFF_CLOSED=0
 
 .PHONY: eco-top eco-slice-views
 
