@@ -228,3 +228,75 @@ it.
        ``bench:reserved_replay`` and ``bench:apb_reset``. The case
        generator checks that each of the 80 offset bits, flipped alone,
        changes an expected beat or record.
+
+Top clock, release 1.1
+----------------------
+
+The top's clock structure changed after release 1.0: a repeated trunk, wire
+estimates fitted to sign-off's extraction, chains by clock gate and hold
+cells taken out in the routed repair (specification, section Clock trees;
+run record ``runs/2026-12-25-top-clock-and-hold.rst``). One reviewer with
+no part in the change read it against the layouts of runs A and C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - The balance misses its band at sign-off. On the estimate the top's
+       registers sat at 625.3 ps and the latest slice at 625.8; sign-off
+       of the same tree reads the top's mean at 594.5 ps at SS, so the
+       slices' registers land 16 to 45 ps behind it (46 at FF), and the
+       view's insertion at ``u_slice_6``'s own 111 ps pin slew would add
+       9 ps more. Slice-to-top setup at SS is the top's tightest group
+       (+7.9 ps in run A).
+     - Not fixed yet. The band is to be set against sign-off: the estimate
+       reads the register tree some 31 ps later than sign-off, so the
+       band moves by that offset, or the routed repair balances on
+       sign-off's parasitics. The insertion is to be read at each pin's
+       slew.
+     - ``make clock-arrivals`` (slice registers less the top's mean, at
+       SS and FF) on the routed top, and sign-off slack on the slice
+       outputs at SS.
+   * - C2
+     - high
+     - The routed repair read the constraints before sign-off's SPEF, so
+       ``at_mean_arrival`` picked another reference register than
+       sign-off (``u_cfg_bcast.row_cfg_valid[1]`` against
+       ``u_out_gather.u_west.u_skid.out_data[10]``, 13.9 ps later at FF).
+       On run C's layout the repair read hold +13.9 ps where sign-off read
+       -0.36, and eleven cube-memory inputs ended 1 ps short at FF.
+     - Fixed in commit 826e588: the repair reads the constraints again
+       after the SPEF. ``post_cts.tcl`` reads them before the estimate,
+       where no extracted parasitics exist; that order stays.
+     - Sign-off slack of run D (hold at FF, func and shift).
+   * - C3
+     - medium
+     - The trunk and the register tree share no clock path, so every
+       slice-to-top path carries the derate of both whole trees (about
+       62 ps at SS on the run A path from ``u_slice_3`` to the east
+       skid), while five delay cells at the register root spend the time
+       that the trunk's first repeater reaches (80 ps).
+     - Not fixed yet. The register tree is to hang on the trunk's first
+       repeater in place of the delay cells, which shares about 76 ps of
+       clock path (about 7.6 ps of slack at SS on each such path).
+     - Sign-off slack on the paths between slices and top at SS and FF,
+       with clock reconvergence pessimism above zero.
+   * - C4
+     - medium
+     - The south row's last 151 um has no repeater, and the slice pins'
+       spread depends on the route: 29 ps at SS (315.9 to 344.8 ps) where
+       the estimate gave 5, ``u_slice_5`` 28.9 ps ahead of ``u_slice_6``
+       with no delay added, and ``u_slice_4`` and ``u_slice_6`` at 110 to
+       116 ps of slew against 56 to 62 at their neighbours.
+     - Not fixed yet. The south row is to be fed along the south strip,
+       which has rows, leaving about 60 um up the vertical channels, or
+       its four tails routed alike.
+     - ``make clock-arrivals`` (pin arrivals and slews at SS and FF); a
+       bound on the pins' spread is to be added to it.

@@ -1,0 +1,201 @@
+Top clock insertion and hold cells
+==================================
+
+Release 1.0 closed the top with 7,950 hold cells, a fifth of its placed
+cells, and with the top's registers 582 ps behind the clock port at SS. This
+record follows the work on both for the next release. The RTL, the slice
+and the constraints' limits did not change. All runs are of the closed top
+on the release 1.0 slice (commit 9c7cbf0), in ``build/flow_top`` at four
+threads, and are judged by sign-off's own extraction.
+
+=========== =====================================================================
+Run         What changed against the run before
+=========== =====================================================================
+release 1.0 ``dmc_top.full`` of the 9c7cbf0 ``make signoff``
+A           fitted wire values, repeated trunk, chains by clock gate, no reroute
+            of the nets over 290 ps slew (commits 0bb8c23, 0ad94f3, 2d99d8d)
+B           A without the flow's 260 ps slew limit
+C           A with the reroute kept and hold cells taken out in the second
+            repair's two rounds (c82ce7b)
+D           C's routed repair again with the constraints read on sign-off's
+            parasitics, slew on them, and three rounds (826e588)
+=========== =====================================================================
+
+Hold cells by group
+-------------------
+
+Counted by ``count_hold_cells`` (``make check-hold-cells``) on each run's
+netlist. The project's script traces a hold cell through buffers to all its
+first loads and counts it in the first group that any of them falls in; on
+release 1.0 it gives the closure record's totals and moves 126 cells from
+the slice inputs to "other" (142 cells that end only at output ports).
+
+=================== =========== ======= ======= ======= =======
+Group               release 1.0 A       B       C       D
+=================== =========== ======= ======= ======= =======
+Slice data inputs   2,619       110     77      50      D_SLICE
+pclk scan inputs    2,851       170     154     151     D_PCLK
+Cube-memory inputs  1,843       1,546   2,013   1,572   D_CUBE
+Other               637         3,496   4,830   963     D_OTHER
+Total               7,950       5,322   7,074   2,736   D_TOTAL
+=================== =========== ======= ======= ======= =======
+
+A, B and C are the flow's final netlists, D sign-off's.
+
+Estimates fitted to sign-off
+----------------------------
+
+``rc_fit.py`` fits each layer's R and C to release 1.0's routed top and
+sign-off's SPEF (14,283 nets of 20 um or more); ``make fit-wire-rc`` writes
+them to ``flow/dmc_top/fitted_rc.tcl``, which every stage reads. On the
+release 1.0 layout the placement estimate then puts the slices' clock pins
+at 353 to 401 ps (late arrival, SS), where sign-off reads 360 to 406. The
+flow had balanced that layout on 246 to 261 ps (midway), against 338 to 381
+at sign-off, so the slices' registers ended 50 to 93 ps behind the top's,
+and the paths into the slices took 2,619 hold cells. In run A the same
+balance, on the fitted values, left them 15 to 45 ps behind, and the slice
+inputs took 110.
+
+The two workarounds of release 1.0 were tried without:
+
+- The flow's 260 ps slew limit (``constraints/dmc_top/flow.sdc``). Run B
+  left it out: 7,074 hold cells against A's 5,322, and the last repair ended
+  18 ps short of hold on the flow's extraction. It stays.
+- The reroute of nets over 290 ps slew in ``eco.tcl``. The router writes the
+  wide rule's wires at the least width (taper), so the step only routes the
+  nets again. Run A left it out, and sign-off found 45 pins over the 320 ps
+  limit at SS (``--only slack,electrical``). It stays.
+
+The slices' trunk
+-----------------
+
+The trunk of release 1.0 had seven BUFx16f stages over runs of up to 146 um,
+with a wide rule that the router dropped. Its runs now have a BUFx12f at
+most 110 um apart. The spacing comes from a repeated line on the fitted M6
+and M7 values (placement estimate, SS, a 400 to 440 um line):
+
+=========== ====== ====== ====== ====== ====== ======
+ps per um   30 um  45 um  60 um  80 um  110 um 150 um
+=========== ====== ====== ====== ====== ====== ======
+BUFx8       1.117  0.880  0.768  0.694  0.649  0.631
+BUFx12f     0.824  0.657  0.580  0.534  0.512  0.514
+BUFx16f     0.893  0.701  0.613  0.560  0.531  0.531
+BUFx24      1.049  0.801  0.687  0.617  0.576  0.570
+=========== ====== ====== ====== ====== ====== ======
+
+At 110 um the line's slew is 71 ps, at 150 um 115 ps.
+
+Clock arrivals by ``make clock-arrivals`` (ps, the midway of early and late):
+
+================================= ============= ============= =============
+Figure                            release 1.0   A             D
+================================= ============= ============= =============
+Top flops, mean at SS             582.0         594.4         D_SS
+Top flops, mean at FF             353.7         366.2         D_FF
+Slice clock pins at SS, mean      351.7         329.4         D_TRUNK_SS
+Slice clock pins at SS, skew      42.9          29.0          D_SKEW_SS
+Slice clock pins at FF, mean      240.4         216.1         D_TRUNK_FF
+Slice clock pins at FF, skew      40.4          26.3          D_SKEW_FF
+Slice registers less top mean, SS +50 to +93    +16 to +45    D_GAP
+================================= ============= ============= =============
+
+The trunk is 22 ps faster and 14 ps tighter, but the top's registers now
+wait for the slices: release 1.0 kept them 50 to 93 ps ahead, and with them
+the hold cells at every slice input. The floor is the slices' side. From the
+port on the west edge to the farthest column is about 450 um, and a south
+row's pin lies 151 um further down a vertical channel with no rows, so about
+300 ps of trunk comes before the slice's own 294 ps. The top's mean at SS is
+therefore above release 1.0's 582 ps, and ``make clock-arrivals`` fails its
+bound. It is listed in ``signoff/pending``. A shorter slice tree is what
+would move it (next section).
+
+The slice's tree
+----------------
+
+The slice was left as it is. The closure record's four tree settings
+(clusters of 24, 48 and 64, and a first BUFx16f stage) all kept the
+fanout-one chains of four buffers that balance the ungated registers
+against those behind clock gates; nothing else was tried here.
+
+pclk scan chains
+----------------
+
+Shift hops of the ``pclk`` chains on sign-off's arrivals at FF, by whether
+the two flops share a leaf of the tree or a clock gate:
+
+=============================== ====================== ======================
+Hop                             release 1.0            C
+=============================== ====================== ======================
+Same leaf                       875 hops, 0 cells      3,657 hops, 0 cells
+Same gate, other leaf           79 hops, 11 cells      281 hops, 4 cells
+Other gate                      3,239 hops, 2,832      255 hops, 137 cells
+=============================== ====================== ======================
+
+The arrival difference of the two flops was within 10 ps for 97% of the hops or more
+in both, so the tree's skew was not the cause: a hop between gates is timed
+over two branches, whose derate and uncertainty the repair padded. The
+chains now take one gate's flops in a row (257 gates), and the chain count,
+the ports and their lengths are as before.
+
+Cube-memory inputs
+------------------
+
+The ten worst holds at FF (``make cube-hold``, ps): the capturing register's
+late clock, that less the mean, less the early clock of the register that
+the port budget counts from (``at_mean_arrival``), the path without its hold
+cells, the hold cells, uncertainty with library hold, and the slack.
+
+================================ ======= ====== ======= ===== ===== ====== ===== =====
+Endpoint (run)                   capture -mean  -budget path  hold  margin cells slack
+================================ ======= ====== ======= ===== ===== ====== ===== =====
+pin_data[146] (release 1.0)      376.6   23.0   46.4    14.8  47.9  11.7   4     4.6
+pin_data[246] (release 1.0)      389.6   35.9   59.4    14.6  62.2  12.3   7     5.1
+pin_data[41] (release 1.0)       390.3   36.6   60.0    13.0  65.1  12.5   7     5.6
+pin_data[201] (C)                385.7   19.5   43.5    13.6  40.1  11.2   3     -1.0
+pin_data[146] (C)                387.8   21.6   45.7    13.0  44.5  12.1   4     -0.3
+================================ ======= ====== ======= ===== ===== ====== ===== =====
+
+Input paths share no clock path with the register that the budget counts
+from, so the whole derate of both clocks falls on them: about 35 ps of the
+41 to 60 between the two clocks at FF, the rest being the capture register's
+skew to the mean. The path itself is 13 ps. In C the skew part fell from up
+to 37 to about 20 ps and the inputs take three or four cells instead of up
+to seven, but the group keeps about 1,550 cells. One attempt at an early
+branch (each capture register's leaf buffer moved one level up the tree in
+``post_cts.tcl``) moved their mean by 0.4 ps on the estimate and was taken
+out again. A short branch for these registers, with the transfer into the
+core timed both ways (design review S4), is still open.
+
+Hold cells in excess
+--------------------
+
+Run A's repair after global route put 3,336 hold buffers on 328 ends; an
+end of the west gather, ``skid_data[139]``, had six of them and 131 ps of
+hold slack at sign-off (43 ps without them). The second routed repair now
+takes such cells out on sign-off's parasitics (``eco_signoff.tcl``). In run
+C its rounds took out 2,761 and 859 cells and put back 500 and 526.
+
+In C, sign-off still found 11 cube-memory inputs 1 ps short of hold at FF
+and two pins over the slew limit. The repair had read the constraints before
+the SPEF, so its port budgets counted from another register than sign-off's;
+read again after the SPEF, a trial round on C's layout found 156 ends short
+and sign-off's slack check then passed (setup +10.1, hold +7.6 ps). The
+slew misses sit on nets that cross a slice from a BUFx5 (210 um over
+``u_slice_7`` to the south strip), which repair_design times on estimates;
+buffers in front of a slew over 80% of the limit on sign-off's parasitics
+now become BUFx12f. Run D is the full three rounds of this repair.
+
+Run D
+-----
+
+D_RESULTS
+
+What was not run
+----------------
+
+- DRC, LVS, IR drop and power were run on layout C (``dmc_top.full`` of
+  run C: LVS, IR, power, gate simulation and mutants passed), not on D.
+- The ECO top was not rebuilt on these layouts, and neither top level had a
+  ``--release`` run. Release 1.1 needs one ``make signoff`` from a clean
+  checkout.
+- Flat timing across both levels was not run on A to D.
