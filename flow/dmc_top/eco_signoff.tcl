@@ -62,6 +62,29 @@ if {$::env(ECO_SIGNOFF_CLOSED)} {
     }
   }
   puts "eco_signoff: $strengthened buffers in front of slews over $slew_limit ps made BUFx12f"
+
+  # Nets still over the limit itself are routed again under the first repair's wide rule, whose
+  # spacing the global route keeps. A net of a BUFx12f across u_slice_7 read 431 ps at sign-off.
+  set rerouted {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > 320.0} {
+      lappend rerouted [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+  if {[$block findNonDefaultRule wide_signal] eq "NULL"} {
+    create_ndr -name wide_signal -width {M6:M7 *3} -spacing {M6:M7 *2}
+  }
+  foreach name [lsort -unique $rerouted] {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    assign_ndr -ndr wide_signal -net $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco_signoff: [llength [lsort -unique $rerouted]] nets over 320 ps routed again under the wide rule"
 }
 
 # Hold cells that sign-off's parasitics show in excess come out. The repairs before routing time hold

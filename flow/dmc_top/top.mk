@@ -146,7 +146,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 TOP_PRE_ECO := $(TOP_WORK)/pre_eco
 # A second repair, eco_signoff.tcl, is timed on sign-off's parasitics of the repaired layout.
 TOP_SECOND_ECO := $(TOP_WORK)/second_eco
-ECO_SIGNOFF_ROUNDS := 1 2 3
+ECO_SIGNOFF_ROUNDS := 1 2 3 4
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_route.odb FORCE
 	$(call content_stamp,$@,flow/dmc_top/eco.tcl flow/dmc_top/eco_signoff.tcl flow/dmc_top/eco.mk tools/routed_repair.tcl,)
