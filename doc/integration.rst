@@ -325,6 +325,14 @@ Open items
 ============================================ ==================================================
 Item                                         State
 ============================================ ==================================================
+Top clock and hold cells, next release       The flow was reworked after release 1.0 (README,
+                                             Since release 1.0). Its run E has 2,575 hold
+                                             cells in the top and passes slack and
+                                             electrical, but its registers see ``clk``
+                                             594.3 ps after the port at SS, against 582.0 in
+                                             release 1.0. The views handed off are still
+                                             those of release 1.0; no layout of the reworked
+                                             flow has had DRC or a release run.
 Top DRC rules M4.W.3 and M4.S.2              322 markers in ``dmc_top.full`` and
                                              the same 322 in ``dmc_top_eco.full``, all inside
                                              the slices' SRAM banks, which the kit gives

@@ -19,6 +19,8 @@ C           A with the reroute kept and hold cells taken out in the second
             repair's two rounds (c82ce7b)
 D           C's routed repair again with the constraints read on sign-off's
             parasitics, slew on them, and three rounds (826e588)
+E           D through one more round of the repair, which also routes again the
+            nets still over the slew limit (49b79b0)
 =========== =====================================================================
 
 Hold cells by group
@@ -30,17 +32,18 @@ first loads and counts it in the first group that any of them falls in; on
 release 1.0 it gives the closure record's totals and moves 126 cells from
 the slice inputs to "other" (142 cells that end only at output ports).
 
-=================== =========== ======= ======= ======= =======
-Group               release 1.0 A       B       C       D
-=================== =========== ======= ======= ======= =======
-Slice data inputs   2,619       110     77      50      D_SLICE
-pclk scan inputs    2,851       170     154     151     D_PCLK
-Cube-memory inputs  1,843       1,546   2,013   1,572   D_CUBE
-Other               637         3,496   4,830   963     D_OTHER
-Total               7,950       5,322   7,074   2,736   D_TOTAL
-=================== =========== ======= ======= ======= =======
+=================== =========== ======= ======= ======= ======= =======
+Group               release 1.0 A       B       C       D       E
+=================== =========== ======= ======= ======= ======= =======
+Slice data inputs   2,619       110     77      50      55      55
+pclk scan inputs    2,851       170     154     151     153     153
+Cube-memory inputs  1,843       1,546   2,013   1,572   1,596   1,594
+Other               637         3,496   4,830   963     773     773
+Total               7,950       5,322   7,074   2,736   2,577   2,575
+SLVT among them     1,057       372     1,291   1,494   847     847
+=================== =========== ======= ======= ======= ======= =======
 
-A, B and C are the flow's final netlists, D sign-off's.
+A, B and C are the flow's final netlists, D and E sign-off's.
 
 Estimates fitted to sign-off
 ----------------------------
@@ -88,16 +91,19 @@ At 110 um the line's slew is 71 ps, at 150 um 115 ps.
 Clock arrivals by ``make clock-arrivals`` (ps, the midway of early and late):
 
 ================================= ============= ============= =============
-Figure                            release 1.0   A             D
+Figure                            release 1.0   A             D and E
 ================================= ============= ============= =============
-Top flops, mean at SS             582.0         594.4         D_SS
-Top flops, mean at FF             353.7         366.2         D_FF
-Slice clock pins at SS, mean      351.7         329.4         D_TRUNK_SS
-Slice clock pins at SS, skew      42.9          29.0          D_SKEW_SS
-Slice clock pins at FF, mean      240.4         216.1         D_TRUNK_FF
-Slice clock pins at FF, skew      40.4          26.3          D_SKEW_FF
-Slice registers less top mean, SS +50 to +93    +16 to +45    D_GAP
+Top flops, mean at SS             582.0         594.4         594.3
+Top flops, mean at FF             353.7         366.2         366.1
+Slice clock pins at SS, mean      351.7         329.4         328.7
+Slice clock pins at SS, skew      42.9          29.0          27.2
+Slice clock pins at FF, mean      240.4         216.1         215.3
+Slice clock pins at FF, skew      40.4          26.3          24.4
+Slice registers less top mean, SS +50 to +93    +16 to +45    +16 to +43
+Slice registers less top mean, FF +54 to +95    +19 to +46    +19 to +44
 ================================= ============= ============= =============
+
+The routed repairs do not touch the clock, so D and E read alike.
 
 The trunk is 22 ps faster and 14 ps tighter, but the top's registers now
 wait for the slices: release 1.0 kept them 50 to 93 ps ahead, and with them
@@ -188,13 +194,60 @@ now become BUFx12f. Run D is the full three rounds of this repair.
 Run D
 -----
 
-D_RESULTS
+Run D took three rounds of the repair of 826e588 from C's first routed
+repair (``5_4_eco.odb``). Its rounds took out 2,815, 791 and 456 hold cells
+and put back 419, 452 and 438, and made 60, 4 and 2 buffers BUFx12f. Sign-off
+with every check but DRC, the benches, coverage, mutants and faults
+(``--only``): slack passed (36 of 36) and so did the clocks, routing, LVS,
+gate simulation, equivalence, crossings and constraint checks; electrical
+failed on two pins over the slew limit at SS (``remap17488/B2`` 430.7 ps,
+``remap22912/A1`` 361.2 ps). Both sit on nets of BUFx12f buffers in the
+channel above ``u_slice_7`` that run 212 um across it to the gather's node in
+the south strip. Power, IR drop and the levels check could not run in that
+build, which lacked the slice's sign-off report.
+
+Run E took D's layout through one round of the repair of 49b79b0, which
+routes the nets still over the limit again under the first repair's wide
+rule. It routed the two nets again, took out 435 hold cells and put back
+433. Sign-off's slack and electrical checks passed (setup +2.1 ps, hold
++4.3 ps).
+
+With every check but DRC, the benches, coverage, mutants, goals and faults,
+E ended SIGNOFF PARTIAL with 24 checks passed and none failed (run
+``dmc_top.E2``): slack, electrical, clocks (port skew 30.5 ps), power, IR
+drop (1.61%), LVS, gate simulation, equivalence, crossings and levels among
+them. Against release 1.0:
+
+=============================== ============= =============
+Figure                          release 1.0   E
+=============================== ============= =============
+Power at TT, whole run          236.73 mW     237.23 mW
+Power of the eight slices       227.10 mW     227.10 mW
+Top's own power                 9.63 mW       10.13 mW
+Clock power                     3.12 mW       3.39 mW
+Top cell area                   5,793 um2     5,589 um2
+Top cells (sign-off netlist)    37,701        32,196
+SLVT share of cells             19.8%         22.2%
+Static IR drop                  1.61%         1.61%
+Setup at SS, hold worst corner  +0.8, +4.6    +2.1, +4.3
+=============================== ============= =============
+
+The top's own power rose by 0.5 mW, 0.26 of it in the clock (20 BUFx12f in
+the trunk against 17 BUFx16f, and 9 delay cells against 8), while cell area
+fell with the hold cells. Hold at the worst corner is 0.3 ps under release
+1.0's, within the repair's margins.
+
+Each round takes out some 450 hold cells that the padding of ends that meet
+hold "too narrowly" then puts back, and routes about 650 nets again, which
+is how new slew misses appear late. The committed flow runs four rounds of
+the repair of 49b79b0; that sequence was not run from end to end.
 
 What was not run
 ----------------
 
-- DRC, LVS, IR drop and power were run on layout C (``dmc_top.full`` of
-  run C: LVS, IR, power, gate simulation and mutants passed), not on D.
+- DRC ran on layout C only (``dmc_top.full`` of run C, with ``--record``,
+  in which LVS, IR, power, gate simulation and mutants passed), not on D or
+  E.
 - The ECO top was not rebuilt on these layouts, and neither top level had a
   ``--release`` run. Release 1.1 needs one ``make signoff`` from a clean
   checkout.

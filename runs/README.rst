@@ -72,3 +72,20 @@ dmc_slice_eco.release  PASS             +22.9        +13.1        record 19 of 1
 dmc_top.release        FAIL (drc)       +0.8         +4.6         the 322 pending markers; record 21 of 21 81427a6
 dmc_top_eco.release    FAIL (drc)       +0.8         +4.6         the same; record, frozen and targets     81427a6
 ====================== ================ ============ ============ ======================================== ============
+
+Top clock and hold cells after release 1.0 (``2026-12-25-top-clock-and-hold.rst``):
+closed tops on the release 1.0 slice, judged by ``signoff run`` with the
+checks named. Setup at SS and hold at the worst corner in ps; hold cells by
+``count_hold_cells``.
+
+===== ==================== ============ ============ =========== ===================================== ========
+Run   Checks               Setup (ps)   Hold (ps)    Hold cells  Note                                  Commit
+===== ==================== ============ ============ =========== ===================================== ========
+A     slack, electrical    +7.9         -9.8         5,322       45 pins over the slew limit at SS     2d99d8d
+B     none (flow only)     n/a          n/a          7,074       flow's hold -18 ps; slew limit kept   2d99d8d
+C     whole, ``--record``  see record   -1.0         2,736       11 inputs short, 2 slew pins over     c82ce7b
+D     all but DRC          +2.1         +4.3         2,577       2 slew pins over                      826e588
+E     all but DRC          +2.1         +4.3         2,575       SIGNOFF PARTIAL, 24 passed, 0 failed   49b79b0
+===== ==================== ============ ============ =========== ===================================== ========
+
+B is run A without the flow's 260 ps slew limit.
