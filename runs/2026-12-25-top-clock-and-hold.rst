@@ -245,9 +245,11 @@ the repair of 49b79b0; that sequence was not run from end to end.
 What was not run
 ----------------
 
-- DRC ran on layout C only (``dmc_top.full`` of run C, with ``--record``,
-  in which LVS, IR, power, gate simulation and mutants passed), not on D or
-  E.
+- DRC ran on layout C only, in its whole run (``dmc_top.full`` of run C,
+  26 checks passed, slack and electrical failed as above): DRC ended OPEN on
+  the two pending bank rules alone (M4.W.3 250 and M4.S.2 36 markers, all
+  inside the banks by ``check_bank_markers``). It was not run on D or E,
+  whose repairs routed some 650 to 1,800 nets again each round.
 - The ECO top was not rebuilt on these layouts, and neither top level had a
   ``--release`` run. Release 1.1 needs one ``make signoff`` from a clean
   checkout.

@@ -83,7 +83,7 @@ Run   Checks               Setup (ps)   Hold (ps)    Hold cells  Note           
 ===== ==================== ============ ============ =========== ===================================== ========
 A     slack, electrical    +7.9         -9.8         5,322       45 pins over the slew limit at SS     2d99d8d
 B     none (flow only)     n/a          n/a          7,074       flow's hold -18 ps; slew limit kept   2d99d8d
-C     whole, ``--record``  see record   -1.0         2,736       11 inputs short, 2 slew pins over     c82ce7b
+C     whole                see record   -1.0         2,736       DRC open on the bank rules only       c82ce7b
 D     all but DRC          +2.1         +4.3         2,577       2 slew pins over                      826e588
 E     all but DRC          +2.1         +4.3         2,575       SIGNOFF PARTIAL, 24 passed, 0 failed   49b79b0
 ===== ==================== ============ ============ =========== ===================================== ========
