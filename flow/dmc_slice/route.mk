@@ -7,12 +7,14 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # repaired only after the constraints are read again with the tree built
 export SLICE_BANKS = 3
 export SLICE_BANK_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export SLICE_GATE_GROUP = 20
 export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 30
+export CTS_BUF_DISTANCE = 120
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
