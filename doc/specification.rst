@@ -415,6 +415,18 @@ their own. The constraints are read again once the tree stands, so that the
 port budgets count from the registers' mean arrival, and timing is repaired
 after that.
 
+Four clock gates clock whole units (2,802 registers in ``u_rotator``, 2,141
+in ``u_hyp_scorer``, 721 in ``u_pair_tap`` and 514 in ``u_twiddle_gen``).
+Behind a single gate the tree builder hangs a subtree five or six levels
+deep, and it then delays every free-running register by a chain of buffers
+to match. Before the tree is built, each gate that clocks more than 20
+registers is therefore copied once for every 20 of them, split by
+placement, and each copy stands at the centre of its group with the gate's
+own enable and test inputs. The gated registers then sit one cell behind a
+leaf of the tree, as the free-running ones do. The tree's buffers stand at
+most 120 um apart. The tree builder puts the latency at 261 to 276 ps at SS
+with 15 ps of skew, against 306 to 325 ps with one gate for each unit.
+
 At the top, the tree builder builds the trees of ``clk`` and ``pclk`` for the
 top's own registers alone. The eight slices get a trunk of their own, an
 H-tree of BUFx12f buffers. It runs from a buffer beside the clock port to the
@@ -431,7 +443,7 @@ narrow for cells, so their last wire has no repeater.
 
 A slice's registers see the clock at the trunk's delay plus the slice's own
 insertion, which its timing view gives as the clock-tree path of its clock
-pin (about 294 ps at SS, midway between its shortest and longest path).
+pin (about 238 ps at SS, midway between its shortest and longest path).
 Delay buffers at the root of the register tree or of the trunk bring the
 latest slice's registers within -15 to +5 ps of the top registers' mean, and
 the slices that the trunk reaches more than 20 ps early get delay in front of
@@ -443,8 +455,8 @@ that sign-off saw.
 
 The top's arrival is bounded below by the slices. The trunk runs about
 450 um from the port to the farthest column and 150 um more down to a south
-pin, which costs some 300 ps at 0.51 ps/um; with the slice's own 294 ps the
-slices' registers see the clock near 600 ps at SS, and the top's registers
+pin, which costs some 300 ps at 0.51 ps/um; with the slice's own 238 ps the
+slices' registers see the clock near 540 ps at SS, and the top's registers
 are balanced to them.
 
 All the top's registers, the port flops included, hang on the one register

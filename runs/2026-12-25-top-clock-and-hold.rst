@@ -118,10 +118,60 @@ would move it (next section).
 The slice's tree
 ----------------
 
-The slice was left as it is. The closure record's four tree settings
-(clusters of 24, 48 and 64, and a first BUFx16f stage) all kept the
-fanout-one chains of four buffers that balance the ungated registers
-against those behind clock gates; nothing else was tried here.
+Four clock gates clock whole units: 2,802 registers behind ``u_rotator``'s,
+2,141 behind ``u_hyp_scorer``'s, 721 behind ``u_pair_tap``'s and 514 behind
+``u_twiddle_gen``'s. The tree builder hangs a subtree of five or six levels
+behind each of them, then delays the free-running registers by fanout-one
+chains of buffers to match. The closure record's four tree settings (clusters
+of 24, 48 and 64, and a first BUFx16f stage) all kept those chains, since
+none of them touches the gates.
+
+The slice's pre-tree step now copies every gate that clocks more than
+``SLICE_GATE_GROUP`` registers, once for each group of that many registers,
+split by placement (recursive halving along the longer side). Each copy takes
+the gate's clock, enable and test inputs and stands at its group's centre.
+The gated registers then sit one cell behind a leaf of the main tree, as the
+free-running ones do. The tree builder's option that clones clock gates
+itself changed nothing on this slice. Every row below is the tree builder's
+report of one clock tree run from release 1.0's placed slice:
+
+======================================== ============= ===== ===== ======
+Slice tree                               latency, SS   skew  depth hold
+                                         ps            ps          cells
+======================================== ============= ===== ===== ======
+release 1.0 (one gate for each unit)     306.1 - 325.3 19.2  9-12  2,441
+the tree builder's own gate cloning      306.1 - 325.3 19.2  9-12  2,441
+copies of 40                             268.2 - 290.8 22.6  8-11  1,983
+copies of 40, clusters of 48 in 60 um    263.4 - 279.6 16.2  8-9   1,850
+copies of 20                             263.5 - 284.8 21.3  7-9   1,586
+copies of 20, clusters of 48 in 60 um    282.6 - 299.5 16.9  9-10  1,824
+copies of 20, slew aim 1.5 times         280.0 - 297.2 17.2  8-10  1,870
+copies of 20, slew aim 1.5, BUFx16f      291.9 - 325.4 33.6  9-11  2,367
+copies of 20, buffers 120 um apart       261.0 - 276.1 15.2  7-9   1,732
+======================================== ============= ===== ===== ======
+
+The last row is the flow (340 copies). Its latency is 49 ps shorter at the
+latest register and its skew 4 ps less; the hold cells are those that the
+repair after the tree put in. The whole sign-off of the slice in the
+``make signoff`` of commit 4dfd594 (``dmc_slice.full``) ended SIGNOFF PASS:
+
+================================= ============= =============
+Figure (``dmc_slice.full``)       release 1.0   4dfd594
+================================= ============= =============
+Setup at SS, hold at FF           +22.9, +4.9   +24.0, +10.3
+Mean register clock arrival, SS   289.0 ps      241.9 ps
+Clock skew, clock slew            26.7, 31.6 ps 34.0, 25.2 ps
+Placed cells, cell area           67,098,       66,882,
+                                  10,057 um2    10,153 um2
+Workload power at TT, clock       28.39, 2.61   29.91, 4.16
+                                  mW            mW
+Static IR drop                    0.34%         0.35%
+================================= ============= =============
+
+The copies cost clock power: the buffers in front of them run on every
+cycle, where those behind the unit gates ran only while a unit was enabled
+(design review, row C11). The view's clock path at SS, midway between its
+shortest and longest at the middle slew index, is 238 ps against 294.
 
 pclk scan chains
 ----------------
