@@ -3,18 +3,18 @@ dmc_slice,bench_cycles_per_cell,768
 dmc_slice,bench_latency_cycles,42
 dmc_slice,bench_traffic_end_ns,21128.4
 dmc_slice,bench_traffic_start_ns,17.8
-dmc_slice,cell_area_um2,10056.9
+dmc_slice,cell_area_um2,10153
 dmc_slice,core_area_um2,25728.9
 dmc_slice,die_area_um2,27162.2
 dmc_slice,excepted_endpoints,0
 dmc_slice,exceptions,3
-dmc_slice,hold_slack_ns,0.004888
+dmc_slice,hold_slack_ns,0.010329
 dmc_slice,period_ns,0.868
-dmc_slice,power_mw,28.3877
-dmc_slice,setup_slack_ns,0.022915
+dmc_slice,power_mw,29.9138
+dmc_slice,setup_slack_ns,0.023995
 dmc_slice,synth_cells,58411
-dmc_slice,timed_endpoints,51280
-dmc_slice,wire_length_um,418332
+dmc_slice,timed_endpoints,51960
+dmc_slice,wire_length_um,424593
 dmc_slice_eco,bench_cycles_per_cell,768
 dmc_slice_eco,bench_latency_cycles,42
 dmc_slice_eco,bench_traffic_end_ns,21128.4
