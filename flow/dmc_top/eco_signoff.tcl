@@ -100,7 +100,13 @@ proc is_hold_cell {cell} {
 
 proc excess_hold_cells {end margin} {
   set output [get_pins -of_objects $end -filter "direction == output"]
-  set budget [expr {[get_property $output slack_min] - $margin}]
+  set slack [get_property $output slack_min]
+  # A chain whose hold these constraints do not time keeps its cells: sign-off may time it in another
+  # mode, as shift times scan_en into the pclk registers, which layout leaves to the crossing rules.
+  if {![string is double -strict $slack] || $slack > 1e6} {
+    return {}
+  }
+  set budget [expr {$slack - $margin}]
   set excess {}
   set cell $end
   while {$budget > 0} {
