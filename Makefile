@@ -16,7 +16,7 @@ TOP_EARLY_INPUT := $(TOP_NETLIST)
 
 SIGNOFF_OUT := build/signoff_runs
 
-.PHONY: signoff-closed-top-layout signoff-slices signoff-closed-top signoff-eco-top-layout signoff-eco-top own-checks-closed signoff-slice-eco signoff-top-eco own-checks-eco
+.PHONY: signoff-closed-top-layout signoff-slices signoff-closed-top signoff-eco-top signoff-slice-eco-branch signoff-slice-eco signoff-top-eco own-checks-eco
 .PHONY: test model bench-slice bench-top four-state early-slice early-top pictures pictures-eco selftests signoff \
   signoff-slice signoff-top own-checks sources-check
 .PHONY: test-benches test-eco-top-bench test-layout-and-eco
@@ -108,18 +108,17 @@ pictures-eco: $(ECO_SLICE_RESULTS)/6_final.gds
 
 # The closed levels and the slot offset ECO's levels from a clean checkout to GDS, the whole
 # sign-off of each, and the project's own checks of what the sign-off command does not judge.
-# The slice's views come from its routed database, so the top is made in a fresh make. Two
-# branches run side by side in each step: the closed top's layout beside the closed slice's
-# sign-off and the ECO slice; the closed top's sign-off beside the ECO top's layout; the ECO
-# top's sign-off beside the closed levels' own checks, since two whole runs at the top do not fit
-# in memory together. Each branch is a serial make (-j1), since the layout's make calls take
-# several steps in order. A failed run or check does not stop the rest: every one reports, and
-# the target fails at the end if any of them failed.
+# The slice's views come from its routed database, so the top is made in a fresh make. The
+# first step builds the closed top beside the closed slice's sign-off and the ECO slice. The
+# second runs three branches side by side: the closed top's sign-off and then its own checks,
+# the ECO top's layout and then its sign-off, and the ECO slice's sign-off. Two whole runs at the
+# top peak near 28 GB together. The ECO's own checks come last. Each branch is a serial make
+# (-j1), since the layout's make calls take several steps in order. A failed run or check does
+# not stop the rest: every one reports, and the target fails at the end if any of them failed.
 signoff: slice-final slice-def
 	@failed=; \
 	$(MAKE) --no-print-directory -k -j2 signoff-closed-top-layout signoff-slices || failed="$$failed slice/closed-top"; \
-	$(MAKE) --no-print-directory -k -j2 signoff-closed-top signoff-eco-top-layout || failed="$$failed closed-top/eco-top-layout"; \
-	$(MAKE) --no-print-directory -k -j2 signoff-eco-top own-checks-closed || failed="$$failed eco-top/own-checks"; \
+	$(MAKE) --no-print-directory -k -j3 signoff-closed-top signoff-eco-top signoff-slice-eco-branch || failed="$$failed closed-top/eco-top/eco-slice"; \
 	$(MAKE) --no-print-directory -j1 own-checks-eco || failed="$$failed own-checks-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: no run or check failed (a sign-off run may still end OPEN on its pending list)"
 
@@ -128,20 +127,20 @@ signoff-closed-top-layout:
 
 signoff-slices:
 	@status=0; $(MAKE) --no-print-directory -j1 signoff-slice || status=1; \
-	$(MAKE) --no-print-directory -j1 eco-slice eco-slice-views && $(MAKE) --no-print-directory -j1 signoff-slice-eco || status=1; \
+	$(MAKE) --no-print-directory -j1 eco-slice eco-slice-views || status=1; \
 	exit $$status
 
 signoff-closed-top:
-	$(MAKE) --no-print-directory -j1 signoff-top
-
-signoff-eco-top-layout:
-	$(MAKE) --no-print-directory -j1 eco-top
+	@status=0; $(MAKE) --no-print-directory -j1 signoff-top || status=1; \
+	$(MAKE) --no-print-directory -j1 own-checks || status=1; \
+	exit $$status
 
 signoff-eco-top:
-	$(MAKE) --no-print-directory -j1 signoff-top-eco
+	$(MAKE) --no-print-directory -j1 eco-top && $(MAKE) --no-print-directory -j1 signoff-top-eco
 
-own-checks-closed:
-	$(MAKE) --no-print-directory -j1 own-checks
+# The ECO slice is built in the first step, so this branch runs its sign-off alone.
+signoff-slice-eco-branch:
+	signoff run signoff/dmc_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dmc_slice_eco.full
 
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, which the next runs' record check reads.
 SIGNOFF_FLAGS ?=
