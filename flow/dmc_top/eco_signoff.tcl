@@ -178,6 +178,16 @@ proc hold_chain {pin_name} {
     if {$net eq "NULL"} {
       break
     }
+    # A buffer that drives other loads serves their hold too, so the chain ends at it.
+    set loads 0
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 1} {
+      break
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       break
