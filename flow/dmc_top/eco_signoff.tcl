@@ -130,10 +130,38 @@ proc excess_hold_cells {end margin} {
   return $excess
 }
 
+# Whether a cell's input comes from scan_en or test_mode through buffers alone. Shift times
+# scan_en against pclk, which layout's constraints do not, so hold cells there stay.
+proc from_scan_port {cell} {
+  set iterm [[[ord::get_db_block] findInst [get_full_name $cell]] findITerm A]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in {scan_en test_mode}} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return 0
+}
+
 set excess {}
+set scan_chains 0
 if {$::env(ECO_SIGNOFF_CLOSED)} {
   foreach cell [get_cells hold*] {
     if {![is_hold_cell $cell]} {
+      continue
+    }
+    if {[from_scan_port $cell]} {
+      incr scan_chains
       continue
     }
     set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"]
@@ -164,6 +192,7 @@ foreach name [lsort -unique $recovered_nets] {
   }
 }
 puts "eco_signoff: [llength $excess] hold cells in excess taken out, $recovered_count of their nets still wired cleared"
+puts "eco_signoff: $scan_chains chains of hold cells fed from scan_en or test_mode kept"
 
 # Ends still short of hold lose the hold buffers in front of them (through other buffers), and the repair lays the chain
 # again in SLVT. At the cube-memory inputs, five RVT buffers give 56 ps at the fast corner and
