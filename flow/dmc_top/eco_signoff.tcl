@@ -160,12 +160,12 @@ if {$::env(ECO_SIGNOFF_CLOSED)} {
     if {![is_hold_cell $cell]} {
       continue
     }
-    if {[from_scan_port $cell]} {
-      incr scan_chains
-      continue
-    }
     set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"]
     if {[llength [lsearch -all -inline -not [lmap load $loads {is_hold_cell [get_cells -of_objects $load]}] 0]] > 0} {
+      continue
+    }
+    if {[from_scan_port $cell]} {
+      incr scan_chains
       continue
     }
     lappend excess {*}[excess_hold_cells $cell $::env(ECO_SIGNOFF_RECOVER_MARGIN)]
