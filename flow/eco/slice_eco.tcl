@@ -59,6 +59,17 @@ proc pin_net {inst_name pin} {
   return $net
 }
 
+# The net behind a port's input buffer, where the closed slice's own loads hang
+proc behind_port {name} {
+  set net [port_net $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
 proc scan_enable {} {
   return [port_net scan_en]
 }
@@ -76,6 +87,16 @@ proc move_data_pin {inst_name net} {
 }
 
 source $::env(ECO_PATCH_TCL)
+# The patched netlist wires the new gates' SE to the test_mode port itself. On the port they
+# loaded the slice's pin with 20 fF, against under 1 fF in the closed slice, and the top's
+# driver missed the view's slew limit at that pin.
+foreach gate $new_gates {
+  set test_enable [$gate findITerm SE]
+  if {[$test_enable getNet] eq [port_net test_mode]} {
+    $test_enable disconnect
+    $test_enable connect [behind_port test_mode]
+  }
+}
 # The new gates drive their ten registers with no buffer behind them, so they take a strong cell
 # to keep the clock slew under its limit.
 foreach gate $new_gates {
