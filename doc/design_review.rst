@@ -375,9 +375,11 @@ it against the slice's tree, route and sign-off logs and its ECO run.
      - The change is to take the top under 582 ps. Sign-off puts the
        slice's mean register arrival at 241.9 ps at SS (289.0 in release
        1.0), and the top balances to the slices.
-     - Measured on the top of the same ``make signoff``.
-     - ``make clock-arrivals``; the top's slack between the slices and the
-       top at SS and FF.
+     - Measured on run F's closed top: the top's mean is 546.0 ps at SS
+       and 339.1 ps at FF, with the slices' registers 18 to 33 ps behind
+       it at SS.
+     - ``make clock-arrivals`` (passed on run F); the top's slack between
+       the slices and the top at SS and FF.
    * - C11
      - low
      - Above the copies the tree runs free: the buffers that fed

@@ -45,42 +45,45 @@ Both levels are timed with 26 ps of setup and 8 ps of hold uncertainty and
 
 Inside the slice, the tree drives every register from the clock pin on the
 west edge, and the three banks hang on leaves of that tree with no clock
-gate in front. The slice's timing view gives its insertion as the
-clock-tree path of the clock pin.
+gate in front. Each clock gate with more than 20 registers is copied by
+placement before the tree is built, so the gated registers are no deeper
+than the free-running ones. The slice's timing view gives its insertion as
+the clock-tree path of the clock pin.
 
-At the top, the eight slices get a trunk of their own. It is an H-tree of
-BUFx16f buffers on wires of twice the width and spacing, which runs from a
-buffer beside the clock port to one leaf buffer per slice, halfway down the
-channel to the slice's clock pin. The top's own registers, its port flops
-among them, hang on one register tree. Delay buffers at the root of that
-tree bring the top's registers to the time at which the slices' registers
-see the clock, which is the trunk's delay plus the slice's insertion. Slices
-that the trunk reaches early get delay in front of their leaf buffer
-(specification, section Clock trees).
+At the top, the eight slices get a trunk of their own: an H-tree of BUFx12f
+buffers at most 110 um apart, from a buffer beside the clock port to one
+leaf buffer per slice in the channel beside its column. The top's own
+registers, its port flops among them, hang on one register tree. Delay
+buffers at the root of that tree bring the top's registers to the time at
+which the slices' registers see the clock, which is the trunk's delay plus
+the slice's insertion. Slices that the trunk reaches early get delay in
+front of their leaf buffer (specification, section Clock trees).
+
+The figures below come from the flow of commit 13fefc9: the slice's whole
+sign-off run (``dmc_slice.full``) and the closed top's (``dmc_top.full``)
+with ``make clock-arrivals`` on it (record
+``runs/2026-12-25-top-clock-and-hold.rst``, run F).
 
 =========================================== ===================================== ==========================================
-Insertion                                   Figure                                Source
+Insertion                                   SS                                    FF
 =========================================== ===================================== ==========================================
-Slice tree, clock pin to registers, SS      about 290 ps (294 ps in the view      specification, Clock trees; closure
-                                            that the balance used)                record, Clock insertion and hold cells
-Trunk, ``clk`` port to the slices' pins     about 255 ps by the placement         closure record, Extraction correlation
-                                            estimate, about 345 ps by sign-off's
-                                            extraction
-Delay at the register tree's root           eight BUFx4f, 130 ps                  closure record, Clock insertion and
-                                                                                  hold cells
-Top registers, mean ``clk`` arrival         582 ps at SS, 354 ps at FF            ``top_t6``
-Slice registers, mean ``clk`` arrival       289 ps at SS, 214 at TT, 171 at FF    ``dmc_slice.full``
-Top registers, mean ``pclk`` arrival        314 ps at SS, 236 at TT, 192 at FF    ``dmc_top.full``
+Slice view, clock pin to registers          238.4 ps (midway between the          149.7 ps
+                                            shortest and the longest path)
+Slice registers, mean arrival in the slice  241.9 ps                              148.4 ps
+Trunk, ``clk`` port to the slices' pins     325.4 to 340.1 ps, mean 332.8         212.7 to 230.1 ps, mean 220.1
+Top registers, mean ``clk`` arrival         546.0 ps                              339.1 ps
+Slice registers less the top's mean         +17.7 to +32.5 ps                     +23.2 to +40.7 ps
+Top registers, mean ``pclk`` arrival        331.5 ps                              206.9 ps
 =========================================== ===================================== ==========================================
 
 The port budgets of each level count from the mean clock arrival at that
 level's own registers, and sign-off holds the registers on port paths within
 30 ps of that mean. A chip that times the top as a block should therefore
 read the top's budgets against the edge as the top's registers see it,
-some 582 ps after the edge at the ``clk`` port at SS. By sign-off's
-arrivals the slices' registers still sit later than the top's, against the
-aim of the balance, and paths into the slices need hold cells for it
-(closure record, Clock insertion and hold cells).
+some 546 ps after the edge at the ``clk`` port at SS. The slices' registers
+sit 18 to 33 ps behind the top's at SS, since the balance is set on the
+flow's estimate, which reads the register tree about 30 ps later than
+sign-off (design review, row C1).
 
 Resets
 ------
@@ -302,8 +305,8 @@ and supply straps, and no cell of the closed slice moved: the sign-off's
 ``make eco-top`` checks before it uses the ECO slice, and ``make handoff``
 checks that the two pin tables are equal. Its timing views are written
 again from its own layout, one corner a session; the insertion at the
-registers moves by less than 1 ps (290 ps at SS, 214 ps at TT, 171 ps at
-FF, ``dmc_slice_eco.full``). The port budgets and the feed points of the
+registers moves by less than 1 ps (242.7 ps at SS, 182.5 ps at TT, 148.8 ps
+at FF, ``dmc_slice_eco.full`` of run F). The port budgets and the feed points of the
 supplies are the closed slice's.
 
 The ECO top is the closed top's routed database repaired on the ECO
@@ -325,14 +328,13 @@ Open items
 ============================================ ==================================================
 Item                                         State
 ============================================ ==================================================
-Top clock and hold cells, next release       The flow was reworked after release 1.0 (README,
-                                             Since release 1.0). Its run E has 2,575 hold
-                                             cells in the top and passes slack and
-                                             electrical, but its registers see ``clk``
-                                             594.3 ps after the port at SS, against 582.0 in
-                                             release 1.0. The views handed off are still
-                                             those of release 1.0; no layout of the reworked
-                                             flow has had DRC or a release run.
+Top clock and hold cells, next release       Reworked after release 1.0 at both levels (README,
+                                             Since release 1.0). Run F has 2,291 hold cells
+                                             in the top and its registers see ``clk``
+                                             546.0 ps after the port at SS. The views handed
+                                             off are still those of release 1.0; the final
+                                             flow has had no clean ``make signoff`` and no
+                                             release run but the slice's.
 Top DRC rules M4.W.3 and M4.S.2              322 markers in ``dmc_top.full`` and
                                              the same 322 in ``dmc_top_eco.full``, all inside
                                              the slices' SRAM banks, which the kit gives

@@ -3,10 +3,11 @@ Top clock insertion and hold cells
 
 Release 1.0 closed the top with 7,950 hold cells, a fifth of its placed
 cells, and with the top's registers 582 ps behind the clock port at SS. This
-record follows the work on both for the next release. The RTL, the slice
-and the constraints' limits did not change. All runs are of the closed top
-on the release 1.0 slice (commit 9c7cbf0), in ``build/flow_top`` at four
-threads, and are judged by sign-off's own extraction.
+record follows the work on both for the next release. The RTL and the
+constraints' limits did not change. Runs A to E are of the closed top on the
+release 1.0 slice (commit 9c7cbf0), run F on the slice with clock gate
+copies, all in ``build/flow_top`` at four threads and judged by sign-off's
+own extraction.
 
 =========== =====================================================================
 Run         What changed against the run before
@@ -21,6 +22,9 @@ D           C's routed repair again with the constraints read on sign-off's
             parasitics, slew on them, and three rounds (826e588)
 E           D through one more round of the repair, which also routes again the
             nets still over the slew limit (49b79b0)
+F           the slice's clock gate copies (4dfd594), four rounds of the repair
+            from end to end, and scan-port hold chains kept (78a5389); see
+            section Run F
 =========== =====================================================================
 
 Hold cells by group
@@ -32,18 +36,18 @@ first loads and counts it in the first group that any of them falls in; on
 release 1.0 it gives the closure record's totals and moves 126 cells from
 the slice inputs to "other" (142 cells that end only at output ports).
 
-=================== =========== ======= ======= ======= ======= =======
-Group               release 1.0 A       B       C       D       E
-=================== =========== ======= ======= ======= ======= =======
-Slice data inputs   2,619       110     77      50      55      55
-pclk scan inputs    2,851       170     154     151     153     153
-Cube-memory inputs  1,843       1,546   2,013   1,572   1,596   1,594
-Other               637         3,496   4,830   963     773     773
-Total               7,950       5,322   7,074   2,736   2,577   2,575
-SLVT among them     1,057       372     1,291   1,494   847     847
-=================== =========== ======= ======= ======= ======= =======
+=================== =========== ======= ======= ======= ======= ======= =======
+Group               release 1.0 A       B       C       D       E       F
+=================== =========== ======= ======= ======= ======= ======= =======
+Slice data inputs   2,619       110     77      50      55      55      59
+pclk scan inputs    2,851       170     154     151     153     153     169
+Cube-memory inputs  1,843       1,546   2,013   1,572   1,596   1,594   1,536
+Other               637         3,496   4,830   963     773     773     527
+Total               7,950       5,322   7,074   2,736   2,577   2,575   2,291
+SLVT among them     1,057       372     1,291   1,494   847     847     302
+=================== =========== ======= ======= ======= ======= ======= =======
 
-A, B and C are the flow's final netlists, D and E sign-off's.
+A, B and C are the flow's final netlists, D, E and F sign-off's.
 
 Estimates fitted to sign-off
 ----------------------------
@@ -290,17 +294,95 @@ fell with the hold cells. Hold at the worst corner is 0.3 ps under release
 Each round takes out some 450 hold cells that the padding of ends that meet
 hold "too narrowly" then puts back, and routes about 650 nets again, which
 is how new slew misses appear late. The committed flow runs four rounds of
-the repair of 49b79b0; that sequence was not run from end to end.
+the repair of 49b79b0.
+
+Scan enable hold in shift
+-------------------------
+
+The four rounds ran from end to end for the first time in a ``make signoff``
+of a clean clone, on the slice with clock gate copies. The first round's
+recovery took out the two hold cells on ``scan_en`` in front of
+``rebuffer1601``, a buffer that feeds SE pins of both ``pclk`` and ``clk``
+registers, and every later round read sign-off's slack as::
+
+    fail hold/shift/FF: -0.002452 ns (at least 0), scan_en to
+    u_apb_regs.g_held[8].word[2]$_DFF_P_/SE; 2 of 24477 endpoints miss
+
+Layout's constraints time ``scan_en`` against ``clk`` alone and leave it
+into the ``pclk`` registers to the crossing rules, so the chain looked in
+excess there; sign-off's shift mode times it against ``pclk``. The first two
+fixes guessed at the cause and left the run unchanged: a guard for chains
+with no finite hold slack (2763cc7), and a stop at shared nets in the step
+that strips the chains in front of ends still short of hold (e1c6479). The
+third (78a5389) keeps every chain fed from ``scan_en`` or ``test_mode``
+through buffers, two chains of two cells here, and the rounds' slack then
+passed. The two earlier guards stay, since each closes a case of its own.
+
+Run F
+-----
+
+Run F is the flow of 78a5389. The slices and the ECO slice come from a
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` of a clean clone at
+e1c6479, whose first step built them and ran the closed slice's whole
+sign-off (``dmc_slice.full``, SIGNOFF PASS, 28 checks). That make was
+stopped in its second step for the miss above. On the same build, from a
+checkout of 78a5389, make then built the closed top again from its first
+routed repair (content stamps left the earlier stages), and sign-off ran
+on it as a whole (``dmc_top.full``, 28 checks passed, DRC open on the two
+pending bank rules with 224 markers of M4.W.3 and 30 of M4.S.2; the record
+check failed, since the figures were not recorded). The top's own checks of
+the same layout ran by ``make own-checks``.
+
+=============================== ============= ============= =============
+Figure                          release 1.0   E             F
+=============================== ============= ============= =============
+Setup at SS, hold worst corner  +0.8, +4.6    +2.1, +4.3    +3.3, +7.8
+Hold cells                      7,950         2,575         2,291
+Top registers' mean clk, SS/FF  582.0, 353.7  594.3, 366.1  546.0, 339.1
+Slices' clock pins at SS, mean  352, 43       329, 27       333, 15
+and skew
+Port skew                       40.3 ps       30.5 ps       16.2 ps
+Power at TT, whole run          236.73 mW     237.23 mW     249.13 mW
+Power of the eight slices       227.10 mW     227.10 mW     239.31 mW
+Top's own power                 9.63 mW       10.13 mW      9.82 mW
+Clock power                     3.12 mW       3.39 mW       3.22 mW
+Top cell area                   5,793 um2     5,589 um2     5,388 um2
+Top cells (sign-off netlist)    37,701        32,196        30,763
+Static IR drop                  1.61%         1.61%         1.70%
+DRC markers, all in the banks   322           not run       254
+=============================== ============= ============= =============
+
+The slices draw 1.53 mW more each, the price of the gate copies (design
+review, row C11), and the top's IR drop rises with them by 0.09 points.
+The top's own power is 0.19 mW above release 1.0's and its cell area 7%
+under it.
+
+The ECO top, repaired on this build's ECO slice, passed slack (setup +3.3
+ps, hold +7.8 ps), frozen (4 cells added, 3 resized, none moved) and every
+other check of ``signoff run --only`` but power, IR and levels, which found
+no report of the ECO slice yet, and electrical: ``u_slice_2/test_mode`` at
+267 ps against the ECO slice view's limit of 239 ps. The ECO had wired its
+eight new clock gates' SE pins to the ``test_mode`` port itself, so the ECO
+slice's pin loaded 20 fF against 0.87 fF in the closed slice. In 8bb53c0
+the gates take ``test_mode`` behind the port's input buffer. On the same
+build the ECO slice was made again (frozen table unchanged, its pin back to
+0.87 fF and 320 ps) and the ECO top on it, whose slack, electrical, frozen,
+placement, parasitics and corners checks then passed (``dmc_top_eco.check3``:
+setup +3.3 ps, hold +7.8 ps, 4 cells added, 4 resized, none moved).
 
 What was not run
 ----------------
 
-- DRC ran on layout C only, in its whole run (``dmc_top.full`` of run C,
-  26 checks passed, slack and electrical failed as above): DRC ended OPEN on
-  the two pending bank rules alone (M4.W.3 250 and M4.S.2 36 markers, all
-  inside the banks by ``check_bank_markers``). It was not run on D or E,
-  whose repairs routed some 650 to 1,800 nets again each round.
-- The ECO top was not rebuilt on these layouts, and neither top level had a
-  ``--release`` run. Release 1.1 needs one ``make signoff`` from a clean
-  checkout.
-- Flat timing across both levels was not run on A to D.
+- DRC ran on layouts C and F only, each in its whole run, and ended OPEN on
+  the two pending bank rules alone (C: M4.W.3 250 and M4.S.2 36 markers; F:
+  224 and 30). It was not run on D or E.
+- Run F is not one ``make signoff`` of a clean clone: its closed top was
+  built again on the build of the stopped make, and its ECO levels were
+  made again at 8bb53c0 and judged by ``signoff run --only`` without DRC,
+  the benches, gate simulation, power and IR. The ECO slice of 8bb53c0 had
+  no whole sign-off run.
+- The slice's ``--release`` run passed on run F's build (from a checkout of
+  78a5389, 29 checks, record 18 of 18). No other level had a release run.
+  Release 1.1 still needs one ``make signoff`` from a clean checkout of the
+  final flow and the release runs of all four levels.
+- Flat timing across both levels was not run on A to E.
