@@ -86,6 +86,13 @@ B     none (flow only)     n/a          n/a          7,074       flow's hold -18
 C     whole                see record   -1.0         2,736       DRC open on the bank rules only       c82ce7b
 D     all but DRC          +2.1         +4.3         2,577       2 slew pins over                      826e588
 E     all but DRC          +2.1         +4.3         2,575       SIGNOFF PARTIAL, 24 passed, 0 failed   49b79b0
+F     whole                +3.3         +7.8         2,291       slice with gate copies; DRC open on   78a5389
+                                                                 the bank rules only; 546.0 ps at SS
 ===== ==================== ============ ============ =========== ===================================== ========
 
-B is run A without the flow's 260 ps slew limit.
+B is run A without the flow's 260 ps slew limit. Run F's closed slice
+(``dmc_slice.full`` of the ``make signoff`` of e1c6479) passed with setup
++24.0 ps and hold +10.3 ps, and its ``dmc_slice.release`` at 78a5389 on
+the same build passed (29 checks, record 18 of 18). F's top ended SIGNOFF
+FAIL on its record check alone, as its figures were not recorded, with DRC
+open on the pending rules (224 and 30 markers).
