@@ -378,9 +378,11 @@ What was not run
   224 and 30). It was not run on D or E.
 - Run F is not one ``make signoff`` of a clean clone: its closed top was
   built again on the build of the stopped make, and its ECO levels were
-  made again at 8bb53c0 and judged by ``signoff run --only`` without DRC,
-  the benches, gate simulation, power and IR. The ECO slice of 8bb53c0 had
-  no whole sign-off run.
+  made again at 8bb53c0. The ECO slice of 8bb53c0 passed its whole run
+  (``dmc_slice_eco.full2``, SIGNOFF PASS, 29 checks, setup +24.0 ps, hold
+  +13.3 ps, 3,334 cells added, none moved; its figures are recorded). The
+  ECO top of 8bb53c0 was judged by ``signoff run --only`` without DRC, the
+  benches, gate simulation, power and IR.
 - The slice's ``--release`` run passed on run F's build (from a checkout of
   78a5389, 29 checks, record 18 of 18). No other level had a release run.
   Release 1.1 still needs one ``make signoff`` from a clean checkout of the

@@ -19,19 +19,19 @@ dmc_slice_eco,bench_cycles_per_cell,768
 dmc_slice_eco,bench_latency_cycles,42
 dmc_slice_eco,bench_traffic_end_ns,21128.4
 dmc_slice_eco,bench_traffic_start_ns,17.8
-dmc_slice_eco,cell_area_um2,10395.8
+dmc_slice_eco,cell_area_um2,10396
 dmc_slice_eco,core_area_um2,25728.9
 dmc_slice_eco,die_area_um2,27162.2
 dmc_slice_eco,excepted_endpoints,264
 dmc_slice_eco,exceptions,5
-dmc_slice_eco,hold_slack_ns,0.013549
+dmc_slice_eco,hold_slack_ns,0.013307
 dmc_slice_eco,multicycles,3
 dmc_slice_eco,period_ns,0.868
 dmc_slice_eco,power_mw,29.8762
 dmc_slice_eco,setup_slack_ns,0.023968
 dmc_slice_eco,synth_cells,55363
 dmc_slice_eco,timed_endpoints,52376
-dmc_slice_eco,wire_length_um,437278
+dmc_slice_eco,wire_length_um,437194
 dmc_top,bench_afft_backlog_cycles_per_cell,96.38
 dmc_top,bench_afft_recovery_cycles,3
 dmc_top,bench_cycles_per_cell,96
