@@ -66,9 +66,11 @@ Output ports
 Cells leave ``afft_*`` in request order, 96 beats each, channels in beat order,
 with ``afft_last`` on beat 95. Records leave ``vel_*`` in the same cell order.
 The two ports are independent: back-pressure on one holds it alone until the
-slices run out of slots, and then ``req_seq`` waits for a credit. No sample or
-record is dropped or reordered under any pattern of ``afft_ready`` and
-``vel_ready``.
+slices run out of slots, and then ``req_seq`` waits for a credit. With
+``vel_ready`` low, 28 cells leave ``afft_*`` before ``req_seq`` waits, since
+the record gather holds four records; with ``afft_ready`` low, 24 records
+leave ``vel_*``. No sample or record is dropped or reordered under any pattern
+of ``afft_ready`` and ``vel_ready``.
 
 APB registers
 -------------
@@ -82,7 +84,9 @@ Unlisted addresses read 0 and end with ``apb_pslverr``.
 ========== =========== ======= ================================================
 Address    Name        Access  Fields
 ========== =========== ======= ================================================
-0x000      CTRL        W       bit 0 START: writing 1 starts a run
+0x000      CTRL        W       bit 0 START: writing 1 starts a run;
+                               writing 0 has no effect, and bits 31:1 are
+                               ignored
 0x004      STATUS      R       bit 0 BUSY, bit 1 REPLAY, bit 2 CORE_RESET
 0x008      CUBE_BASE   RW      23:0 beat address of cell (0, 0)
 0x00C      RANGE       RW      8:0 first range bin, 24:16 last range bin
@@ -92,11 +96,19 @@ Address    Name        Access  Fields
                                slice only (see below)
 ========== =========== ======= ================================================
 
+Bits outside the listed fields read 0 and are ignored on write (CUBE_BASE
+31:24, RANGE 15:9 and 31:25, DOPPLER 15:7 and 31:23, CFG 31:16).
+
 All registers reset to 0 on ``presetn``, except that STATUS.REPLAY reads 1
 while the replay that follows the reset is pending. BUSY is set by a START
 write in the same cycle and stays set until the last sample and the last
-record of the run have left the top. REPLAY is set while a replay is pending
-or running. CORE_RESET is set while ``rst_n`` holds the core in reset. CTRL
+record of the run have left the top, and falls within 4 ``pclk`` cycles after
+that. Either reset clears BUSY at once; after ``presetn`` the cells in flight
+are still delivered while REPLAY reads 1. REPLAY is set while a replay is
+pending or running. The replay takes about 1,540 ``pclk`` cycles (15.4 us).
+After ``presetn`` it begins only once the cells in flight have left the top,
+and a CFG write or START waits until then. CORE_RESET is set while ``rst_n``
+holds the core in reset, and REPLAY is also 1 while CORE_RESET is 1. CTRL
 reads 0, and a write to STATUS is ignored; neither gives an error.
 
 A run covers range bins first to last and, within each, Doppler bins first to
@@ -111,8 +123,9 @@ Case                                        Outcome
 Write to CFG, CUBE_BASE, RANGE or DOPPLER   ``apb_pslverr``, register unchanged
 while BUSY
 START while BUSY                            ``apb_pslverr``, no new run
-Write to CFG or START while REPLAY          waits (``apb_pready`` low) until the
-                                            replay ends, then as above
+Write to CFG or START while REPLAY, with    waits (``apb_pready`` low) until the
+CORE_RESET clear                            replay ends, then as the other rows
+                                            say
 Write to CFG while CORE_RESET               held copy updated; the slices get
                                             it with the replay after the reset
 START while CORE_RESET                      ``apb_pslverr``, no run (CORE_RESET
@@ -124,6 +137,9 @@ Two CFG writes in a row                     the second waits until the first
                                             has reached the slices
 CFG write followed by START                 the run uses the new value
 =========================================== ==================================
+
+A write or START refused for BUSY ends at once. A PAIR word above 767 first
+waits as an accepted CFG write would.
 
 Slice configuration space
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,20 +184,28 @@ Reset       Minimum length   Effect
                              dropped at both ends. After the reset the held
                              copy is replayed, and only then can a run start.
 ``presetn`` 4 ``pclk`` and   APB registers and the held copy return to 0.
-            8 ``clk``        The run stops issuing new cells once the cell
-            cycles           being requested is complete; cells in flight are
-                             delivered. An unfinished configuration
-                             transfer is dropped at both ends. Once the cells
-                             have drained, the cleared copy is replayed, so the
-                             slices match the readback.
+            8 ``clk``        The run completes the cells it has started and
+            cycles           starts no other. A cell has started when its
+                             first request is offered up to 6 ``clk`` cycles
+                             after ``presetn`` falls, or when that request is
+                             queued behind the last request of the cell
+                             before it while ``cm_req_ready`` is low. Cells
+                             in flight are delivered. An unfinished
+                             configuration transfer is dropped at both ends.
+                             Once the cells have drained, the cleared copy is
+                             replayed, so the slices match the readback.
 =========== ================ ==================================================
 
 Both resets are asynchronous at the pins and act through synchronizers, so
 a reset takes effect, and ends, 4 ``clk`` cycles or 3 ``pclk`` cycles after
-the pin changes. The minimum lengths above include that delay. No port
-accepts a transfer while the logic behind it is in reset:
+the pin changes. The minimum lengths above include that delay. After
+``rst_n`` falls, a transfer on ``cm_req_*``, ``afft_*`` or ``vel_*`` can
+still take place on the 5th ``clk`` edge, and the valids are 0 from then on.
+No port accepts a transfer while the logic behind it is in reset:
 ``cm_req_valid``, ``afft_valid`` and ``vel_valid`` are 0 and ``cm_rsp_valid``
 is ignored during ``rst_n``, and ``apb_pready`` is 0 during ``presetn``.
+An access that begins in the 3 ``pclk`` cycles after ``presetn`` rises waits
+with ``apb_pready`` low until the APB logic leaves reset, and is then served.
 An access in the first cycle after a reset ends is served normally, except
 that CFG writes and START wait for the replay.
 

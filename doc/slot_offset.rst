@@ -88,9 +88,9 @@ Writes and readback
 OFFSET words are CFG words, and every rule of the interface specification
 (sections APB registers and Ordering and conflicts) applies to them
 unchanged. A read returns the held copy at once, all 16 bits, and never the
-slice's register. A write waits while REPLAY is set, is taken into the held
-copy alone while CORE_RESET is set and reaches the slices with the replay
-after the reset, and applies to every cell whose first beat arrives 32 or
+slice's register. A write waits while REPLAY is set with CORE_RESET clear,
+is taken into the held copy alone while CORE_RESET is set and reaches the
+slices with the replay after the reset, and applies to every cell whose first beat arrives 32 or
 more cycles after it reaches a slice.
 
 A write while a run is active is refused by the existing logic of
@@ -101,9 +101,10 @@ The access then ends with ``apb_pready`` and ``apb_pslverr`` high. Since
 ``write_ok`` stays low, the held word's clock gate doesn't open and no word
 is sent to ``cfg_cdc``, so the slices never see the write and the run goes
 on with the offsets it started with. BUSY is set in the ``pclk`` cycle of
-the START write and falls only once the start has crossed into ``clk`` and
-``run_active``, synchronized back, is low, which is after the last sample
-and record of the run have left the top. The OFFSET words follow this rule
+the START write and, unless a reset clears it, falls only once the start
+has crossed into ``clk`` and ``run_active``, synchronized back, is low, which
+is after the last sample and record of the run have left the top (interface
+specification, section APB registers). The OFFSET words follow this rule
 without any change to the top.
 
 Slot phase with offsets

@@ -23,9 +23,9 @@ Rates
 A cell is one range-Doppler bin with all 768 channels. A channel sample is 32
 bits, with the signed 16-bit I part in bits 15:0 and the signed 16-bit Q part in
 bits 31:16. A beat is 256 bits, eight samples, so a cell is 96 beats. Channel
-``c = 32*tx + rx`` travels in beat ``c / 8``, lane ``c % 8``. Every beat
-therefore belongs to exactly one transmitter (``tx = beat / 4``) and needs one
-twiddle.
+``c = 32*tx + rx`` travels in beat ``c / 8``, lane ``c % 8``, lane ``l`` in
+bits ``32*l+31:32*l`` of the beat. Every beat therefore belongs to exactly one
+transmitter (``tx = beat / 4``) and needs one twiddle.
 
 A slice takes one cell per 768 cycles. Eight slices then take one cell every
 96 cycles, which is one beat per cycle at the cube-memory port and one beat per
@@ -300,7 +300,9 @@ copy unchanged, as does a pair entry above 767. While the replay runs or a
 word is still crossing, a write waits instead (``apb_pready`` low); the
 interface's register table gives the exact rules. After either reset ends, the
 clk side replays the whole held copy, 256 words, to all slices before
-``req_seq`` may start again.
+``req_seq`` may start again. The replay takes about 1,540 ``pclk`` cycles
+(15.4 us). After ``presetn`` it begins only once the cells in flight have
+left the top, and a CFG write or START waits until then.
 
 Clocks, resets and modes
 ------------------------
