@@ -296,9 +296,10 @@ Software writes the slice configuration through the APB window. Each write
 updates the held copy and is then carried into ``clk`` by ``cfg_cdc`` and
 written to all slices at once by ``cfg_bcast``. A configuration write while
 BUSY is set (a run is active) ends with ``apb_pslverr`` and leaves the held
-copy unchanged, as does a pair entry above 767. While the replay runs or a
-word is still crossing, a write waits instead (``apb_pready`` low); the
-interface's register table gives the exact rules. After either reset ends, the
+copy unchanged at once, and a pair entry above 767 is refused the same way
+after the waits of an accepted write. While the replay runs or a word is still
+crossing, a write waits (``apb_pready`` low); the interface's section Ordering
+and conflicts gives the exact rules. After either reset ends, the
 clk side replays the whole held copy, 256 words, to all slices before
 ``req_seq`` may start again. The replay takes about 1,540 ``pclk`` cycles
 (15.4 us). After ``presetn`` it begins only once the cells in flight have
