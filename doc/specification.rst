@@ -295,9 +295,9 @@ Configuration path
 Software writes the slice configuration through the APB window. Each write
 updates the held copy and is then carried into ``clk`` by ``cfg_cdc`` and
 written to all slices at once by ``cfg_bcast``. A configuration write while
-BUSY is set (a run is active) ends with ``apb_pslverr`` and leaves the held
-copy unchanged at once, and a pair entry above 767 is refused the same way
-after the waits of an accepted write. While the replay runs or a word is still
+BUSY is set (a run is active) ends at once with ``apb_pslverr`` and leaves
+the held copy unchanged; a pair entry above 767 is refused the same way, after
+the waits of an accepted write. While the replay runs or a word is still
 crossing, a write waits (``apb_pready`` low); the interface's section Ordering
 and conflicts gives the exact rules. After either reset ends, the
 clk side replays the whole held copy, 256 words, to all slices before
