@@ -103,13 +103,15 @@ All registers reset to 0 on ``presetn``, except that STATUS.REPLAY reads 1
 while the replay that follows the reset is pending. BUSY is set by a START
 write in the same cycle and stays set until the last sample and the last
 record of the run have left the top, and falls within 4 ``pclk`` cycles after
-that. Either reset clears BUSY at once; after ``presetn`` the cells in flight
-are still delivered while REPLAY reads 1. REPLAY is set while a replay is
-pending or running. The replay takes about 1,540 ``pclk`` cycles (15.4 us).
-After ``presetn`` it begins only once the cells in flight have left the top,
-and a CFG write or START waits until then. CORE_RESET is set while ``rst_n``
-holds the core in reset, and REPLAY is also 1 while CORE_RESET is 1. CTRL
-reads 0, and a write to STATUS is ignored; neither gives an error.
+that. Either reset clears BUSY without waiting for the cells in flight, and
+after ``presetn`` these are still delivered while REPLAY reads 1. REPLAY is
+set while a replay is pending or running. The replay takes about 1,540
+``pclk`` cycles (15.4 us). After ``presetn`` it begins only once the cells in
+flight have left the top, and a CFG write or START waits until then.
+CORE_RESET is set while ``rst_n`` holds the core in reset. While CORE_RESET is
+1, REPLAY also reads 1 and BUSY reads 0, except that a read in its first
+``pclk`` cycle can still return them as they were. CTRL reads 0, and a write
+to STATUS is ignored; neither gives an error.
 
 A run covers range bins first to last and, within each, Doppler bins first to
 last. A last bin below the first gives no cells, and the run ends at once.
@@ -139,7 +141,8 @@ CFG write followed by START                 the run uses the new value
 =========================================== ==================================
 
 A write or START refused for BUSY ends at once. A PAIR word above 767 first
-waits as an accepted CFG write would.
+waits as an accepted CFG write would. The CORE_RESET rows apply also in that
+first cycle.
 
 Slice configuration space
 ~~~~~~~~~~~~~~~~~~~~~~~~~
