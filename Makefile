@@ -108,17 +108,19 @@ pictures-eco: $(ECO_SLICE_RESULTS)/6_final.gds
 
 # The closed levels and the slot offset ECO's levels from a clean checkout to GDS, the whole
 # sign-off of each, and the project's own checks of what the sign-off command does not judge.
-# The slice's views come from its routed database, so the top is made in a fresh make. The
-# first step builds the closed top beside the closed slice's sign-off and the ECO slice. The
-# second runs three branches side by side: the closed top's sign-off and then its own checks,
-# the ECO top's layout and then its sign-off, and the ECO slice's sign-off. Two whole runs at the
-# top peak near 28 GB together. The ECO's own checks come last. Each branch is a serial make
-# (-j1), since the layout's make calls take several steps in order. A failed run or check does
-# not stop the rest: every one reports, and the target fails at the end if any of them failed.
+# The slice's views come from its routed database, so the top is made in a fresh make. A top's
+# power and IR checks read its slice's sign-off report, so each slice's whole run ends before
+# its top's begins. The first step builds the closed top beside a serial branch of the closed
+# slice's sign-off, the ECO slice, its views and its sign-off. The second runs two branches side
+# by side: the closed top's sign-off and then its own checks, and the ECO top's layout and then
+# its sign-off. Two whole runs at the top peak near 28 GB together. The ECO's own checks come
+# last. Each branch is a serial make (-j1), since the layout's make calls take several steps in
+# order. A failed run or check does not stop the rest: every one reports, and the target fails
+# at the end if any of them failed.
 signoff: slice-final slice-def
 	@failed=; \
 	$(MAKE) --no-print-directory -k -j2 signoff-closed-top-layout signoff-slices || failed="$$failed slice/closed-top"; \
-	$(MAKE) --no-print-directory -k -j3 signoff-closed-top signoff-eco-top signoff-slice-eco-branch || failed="$$failed closed-top/eco-top/eco-slice"; \
+	$(MAKE) --no-print-directory -k -j2 signoff-closed-top signoff-eco-top || failed="$$failed closed-top/eco-top"; \
 	$(MAKE) --no-print-directory -j1 own-checks-eco || failed="$$failed own-checks-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: no run or check failed (a sign-off run may still end OPEN on its pending list)"
 
@@ -128,6 +130,7 @@ signoff-closed-top-layout:
 signoff-slices:
 	@status=0; $(MAKE) --no-print-directory -j1 signoff-slice || status=1; \
 	$(MAKE) --no-print-directory -j1 eco-slice eco-slice-views || status=1; \
+	$(MAKE) --no-print-directory -j1 signoff-slice-eco-branch || status=1; \
 	exit $$status
 
 signoff-closed-top:
@@ -138,7 +141,7 @@ signoff-closed-top:
 signoff-eco-top:
 	$(MAKE) --no-print-directory -j1 eco-top && $(MAKE) --no-print-directory -j1 signoff-top-eco
 
-# The ECO slice is built in the first step, so this branch runs its sign-off alone.
+# The ECO slice is built just before, in the same branch, so this step runs its sign-off alone.
 signoff-slice-eco-branch:
 	signoff run signoff/dmc_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dmc_slice_eco.full
 
