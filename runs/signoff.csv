@@ -38,35 +38,35 @@ dmc_top,bench_cycles_per_cell,96
 dmc_top,bench_latency24_cycles_per_cell,96
 dmc_top,bench_traffic_end_ns,19108.6
 dmc_top,bench_traffic_start_ns,16755.4
-dmc_top,cell_area_um2,5792.74
+dmc_top,cell_area_um2,5387.62
 dmc_top,core_area_um2,253577
 dmc_top,die_area_um2,257995
 dmc_top,excepted_endpoints,14870
 dmc_top,exceptions,9
-dmc_top,hold_slack_ns,0.004602
+dmc_top,hold_slack_ns,0.00783
 dmc_top,max_delays_ns,10.868
 dmc_top,period_ns,0.868
-dmc_top,power_mw,236.733
-dmc_top,setup_slack_ns,0.000807
-dmc_top,synth_cells,17303
+dmc_top,power_mw,249.13
+dmc_top,setup_slack_ns,0.003331
+dmc_top,synth_cells,17304
 dmc_top,timed_endpoints,42665
-dmc_top,wire_length_um,1.30972e+06
+dmc_top,wire_length_um,1.21362e+06
 dmc_top_eco,bench_afft_backlog_cycles_per_cell,96.38
 dmc_top_eco,bench_afft_recovery_cycles,3
 dmc_top_eco,bench_cycles_per_cell,96
 dmc_top_eco,bench_latency24_cycles_per_cell,96
 dmc_top_eco,bench_traffic_end_ns,19108.6
 dmc_top_eco,bench_traffic_start_ns,16755.4
-dmc_top_eco,cell_area_um2,5793.17
+dmc_top_eco,cell_area_um2,5388.02
 dmc_top_eco,core_area_um2,253577
 dmc_top_eco,die_area_um2,257995
 dmc_top_eco,excepted_endpoints,14870
 dmc_top_eco,exceptions,9
-dmc_top_eco,hold_slack_ns,0.004602
+dmc_top_eco,hold_slack_ns,0.00783
 dmc_top_eco,max_delays_ns,10.868
 dmc_top_eco,period_ns,0.868
-dmc_top_eco,power_mw,236.444
-dmc_top_eco,setup_slack_ns,0.000807
-dmc_top_eco,synth_cells,17303
+dmc_top_eco,power_mw,248.83
+dmc_top_eco,setup_slack_ns,0.003331
+dmc_top_eco,synth_cells,17304
 dmc_top_eco,timed_endpoints,42665
-dmc_top_eco,wire_length_um,1.30972e+06
+dmc_top_eco,wire_length_um,1.21362e+06
