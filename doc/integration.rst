@@ -332,9 +332,11 @@ Top clock and hold cells, next release       Reworked after release 1.0 at both 
                                              Since release 1.0). Run F has 2,291 hold cells
                                              in the top and its registers see ``clk``
                                              546.0 ps after the port at SS. The views handed
-                                             off are still those of release 1.0; the final
-                                             flow has had no clean ``make signoff`` and no
-                                             release run but the slice's.
+                                             off are still those of release 1.0. One clean
+                                             ``make signoff`` at 78d54a5 gave run F's
+                                             figures (``runs/2026-12-27-clean-signoff.rst``);
+                                             the new flow's only release run is the slice's,
+                                             on run F's build.
 Top DRC rules M4.W.3 and M4.S.2              322 markers in ``dmc_top.full`` and
                                              the same 322 in ``dmc_top_eco.full``, all inside
                                              the slices' SRAM banks, which the kit gives
@@ -344,7 +346,10 @@ Top DRC rules M4.W.3 and M4.S.2              322 markers in ``dmc_top.full`` and
                                              ``check_bank_markers`` holds every marker to a
                                              bank outline. The slices' own DRC passes. Tried
                                              again with the sign-off command of release 1.0:
-                                             unchanged. Under ``--release`` it fails both
+                                             unchanged. Tried again with version 1.6d in the
+                                             ``make signoff`` of 78d54a5: 224 M4.W.3 and 30
+                                             M4.S.2 markers at each top level, all inside
+                                             the banks. Under ``--release`` it fails both
                                              top levels (``dmc_top.release`` and
                                              ``dmc_top_eco.release``, SIGNOFF FAIL with DRC
                                              the only failed check).

@@ -96,3 +96,16 @@ B is run A without the flow's 260 ps slew limit. Run F's closed slice
 the same build passed (29 checks, record 18 of 18). F's top ended SIGNOFF
 FAIL on its record check alone, as its figures were not recorded, with DRC
 open on the pending rules (224 and 30 markers).
+
+Clean ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` of the flow after
+the top's clock work (``2026-12-27-clean-signoff.rst``). Setup at SS and
+hold at the worst corner in ps.
+
+====================== ================ ============ ============ ======================================== ============
+Run                    Verdict          Setup (ps)   Hold (ps)    Note                                     Commit
+====================== ================ ============ ============ ======================================== ============
+dmc_slice.full         PASS             +24.0        +10.3        figures equal the committed rows         78d54a5
+dmc_slice_eco.full     PASS             +24.0        +13.3        3,334 cells added, none moved            78d54a5
+dmc_top.full           OPEN (drc)       +3.3         +7.8         254 M4 markers in the banks, pending     78d54a5
+dmc_top_eco.full       OPEN (drc)       +3.3         +7.8         the same 254 markers; 4 cells added      78d54a5
+====================== ================ ============ ============ ======================================== ============
