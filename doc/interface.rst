@@ -114,7 +114,8 @@ CORE_RESET is set while ``rst_n`` holds the core in reset. While CORE_RESET is
 to STATUS is ignored; neither gives an error.
 
 A run covers range bins first to last and, within each, Doppler bins first to
-last. A last bin below the first gives no cells, and the run ends at once.
+last. A last bin below the first gives no cells, and BUSY falls within 7
+``pclk`` cycles after the START is accepted.
 
 Ordering and conflicts
 ~~~~~~~~~~~~~~~~~~~~~~
